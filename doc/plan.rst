@@ -1,0 +1,154 @@
+Angle-of-arrival validator: specification
+=========================================
+
+The block checks the direction of each Mode S reply against the position that
+the reply claims. It keeps the last 192 µs of samples from six antenna
+elements, correlates the 15 element pairs over the pulses of each decoded
+reply, drops pulses that overlapping fruit has garbled, and solves for two
+direction cosines and an arrival time. A validator compares that direction
+with the direction of the claimed ECEF position, less the spacecraft's own
+position and rotated into the array frame, and sends one 64-bit report per
+reply to the downlink formatter. The 264-bit bus from the demodulator bank to
+the formatter passes through the block on its way south.
+
+The block is hardened as one level, ``aoa``, in IHP SG13G2. What is seen at
+the ports and registers is specified in the interface document
+(Angle-of-arrival validator: interface); this document describes how the
+block works inside, and is the reference for the bit-true model in
+``model/``.
+
+Clocks, modes and resets
+------------------------
+
+=============  =================  ================  ==================  ==============================
+Clock          Period (func)      Period (shift)    Uncertainty setup   Domain
+=============  =================  ================  ==================  ==============================
+``core_clk``   6.25 ns (160 MHz)  50 ns             0.19 ns             capture, rings, datapath,
+                                                                        registers, crossing bus
+``fabric_clk`` 12.5 ns (80 MHz)   50 ns             0.375 ns            AHB-Lite front end, interrupt
+=============  =================  ================  ==================  ==============================
+
+Hold uncertainty is 0.05 ns on both. The two clocks are asynchronous. The
+only crossings are the AHB bridge request and acknowledge with their bundled
+address, direction, write data and read data, the interrupt level, and the
+two reset-status levels. In functional mode ``test_mode`` and ``scan_en`` are
+low. In shift mode both are high and both clocks run at 20 MHz.
+
+``core_rst_n`` asserts asynchronously and is released through a two-stage
+``reset_sync`` in the core domain, which ``test_mode`` bypasses.
+``fabric_rst_n`` is the AHB-Lite bus reset. The system releases it
+synchronously to ``fabric_clk``, so the AHB front end takes it directly.
+Each domain sees the other's reset as a level through a ``sync_2ff``.
+
+A reset of the core domain alone clears the ring pointers, the descriptor
+queue, the running sums, the solver (calibration offsets included), the
+validator tables, the report queue and every register. The fabric side
+answers every AHB transfer with ERROR while it sees the core in reset. A
+reset of the fabric domain alone clears only the AHB front end; the core
+keeps processing. The bridge's bundled registers have no reset, so a reset on
+one side never changes a bundle that the other side is sampling. While the
+core is in reset ``dsc_ready``, ``pos_ready`` and ``rpt_valid`` are low.
+Each reset must be held for at least 16 ``fabric_clk`` cycles (200 ns).
+
+Sizing: two lanes
+-----------------
+
+``LANES`` is the number of samples per element per cycle that reach the pair
+correlators. A pulse takes ``C = ceil(8 / LANES)`` cycles, so 4 at two lanes.
+The correlator reads one pulse every C cycles, and a reply costs about
+``116 C + 25`` cycles when long (``60 C + 25`` when short). The queue
+calculation that fixes ``LANES = 2`` is kept in ``model/queue.py`` and is
+summarized in the section on the descriptor queue below.
+
+Data flow
+---------
+
+.. include:: plan/front.rst
+
+.. include:: plan/pairs.rst
+
+.. include:: plan/screening.rst
+
+.. include:: plan/solver.rst
+
+.. include:: plan/validator.rst
+
+.. include:: plan/registers.rst
+
+Unit interfaces
+---------------
+
+The units meet on the signals below, all in the core domain. Widths are in
+``rtl/aoa_pkg.sv``. A complex value is packed with its real (I) part in the
+low half and its imaginary (Q) part in the high half, both two's complement.
+
+Capture to rings and sequencer
+  ``strobe`` is high for one cycle for each sample captured, in the cycle in
+  which ``sample_count`` (the number of samples captured since reset, modulo
+  2^16) already counts it. ``ring_fill`` counts captured samples, saturating
+  at 4095. ``wr_valid`` is a one-cycle request to write one completed word
+  (four samples per element) at ``wr_macro`` and ``wr_row``; the rings hold it
+  in their channel write registers and write it in the first cycle without a
+  read.
+
+Sequencer to rings
+  ``rd_en`` starts a pulse read in all 18 macros. ``rd_row`` gives the row of
+  macro m in bits ``8m+7:8m``. ``rd_rot`` is ``w mod 3`` for the window's
+  first word w, so window word j comes from macro ``(rd_rot + j) mod 3``.
+  ``rd_phase`` is the pulse's sample offset within word w. ``RING_LAT``
+  cycles after ``rd_en``, each ring raises ``lane_valid`` for C cycles; in
+  pulse cycle c it carries pulse samples ``LANES c`` to ``LANES c + LANES - 1``,
+  sample k of the cycle in bits ``16k+15:16k`` (I in the low byte).
+
+Rings to pair correlators
+  The correlator for baseline (a, b) takes ring a's lanes as ``lane_a`` and
+  ring b's as ``lane_b``. ``PAIR_LAT`` cycles after the first ``lane_valid``
+  cycle of a pulse it raises ``pp_valid`` for one cycle with the pulse sum
+  ``p_sum`` and the half sums ``e_sum`` (samples 0 to 3) and ``l_sum``
+  (samples 4 to 7), and holds them for at least C cycles.
+
+Sequencer to screening
+  The pulse token ``pt_valid``, ``pt_first`` (first pulse of the reply),
+  ``pt_last``, ``pt_pre`` (a preamble pulse) and ``pt_allow`` (the pulse
+  filter) is aligned with ``pp_valid``. ``pt_allow`` is high for every pulse
+  in the base design.
+
+Screening to solver
+  Each engine raises ``done`` once the last pulse of the reply has updated
+  all of its baselines, and holds ``done`` and its final sums until
+  ``taken``. ``sums_valid`` is the AND of the engines' ``done``.
+
+Sequencer to solver
+  ``rep_valid`` rises when the sequencer has started a reply and stays high,
+  with ``rep_tag``, ``rep_pos_expected``, ``rep_long``, ``rep_overrun`` and
+  ``rep_start`` (the sample index of the reply's first sample, modulo 2^16),
+  until the solver raises ``rep_taken`` for one cycle. The solver takes a
+  reply when its input buffer is free and either ``rep_overrun`` or
+  ``sums_valid`` is high; ``rep_taken`` also releases the engines. The
+  sequencer starts no reply while one is waiting to be taken, so the buffer
+  is never written while full and the running sums are never reseeded before
+  they are copied.
+
+Solver to validator
+  A direction is offered on ``dir_valid`` and ``dir_ready`` with its tag,
+  ``dir_pos_expected``, ``dir_status`` (solved, unsolved or overrun),
+  ``dir_degraded``, ``dir_u`` and ``dir_v`` (signed, 1/2048), ``dir_arrival``
+  (1/16 sample, modulo 2^20) and ``dir_slot``, the solver's store that keeps
+  the reply's raw phases and weights.
+
+Validator to solver
+  When a direction leaves the validator, its slot is returned on
+  ``upd_valid`` and ``upd_ready``. With ``upd_apply`` high the reply was
+  validated inside the tight window, and ``upd_u`` and ``upd_v`` (signed,
+  1/32768) give the predicted direction for the calibration update.
+
+Validator to report queue
+  ``rq_push`` writes ``rq_data`` into the report queue, which it does only
+  while ``rq_full`` is low.
+
+Registers to units
+  ``cfg_*`` are the committed configuration registers. ``cal_offset`` holds
+  the 15 calibration offsets (baseline b in bits ``16b+15:16b``), which the
+  solver owns; ``cal_wr_valid`` writes one of them from AHB. The ``ev_*``
+  inputs of ``regs`` are one-cycle event pulses for its counters and
+  interrupt status.
