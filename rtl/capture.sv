@@ -1,0 +1,94 @@
+// Sample capture with the sample counts and the ring write words. Every
+// strobe packs one sample of each element into the word being built, and
+// the fourth sample of a word raises wr_valid for one cycle with the word's
+// macro and row. The word position advances after wr_valid, so the
+// position registers double as wr_macro and wr_row.
+module capture
+  import aoa_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   smp_valid,
+  input  logic [NUM_ELEM*16-1:0] smp_data,
+  output logic                   strobe,
+  output logic [15:0]            sample_count,
+  output logic [11:0]            ring_fill,
+  output logic                   wr_valid,
+  output logic [1:0]             wr_macro,
+  output logic [7:0]             wr_row,
+  output logic [NUM_ELEM*64-1:0] wr_data
+);
+
+  // input registers
+  logic                   valid_in;
+  logic [NUM_ELEM*16-1:0] data_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_in <= 1'b0;
+    end else begin
+      valid_in <= smp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_in <= smp_data;
+  end
+
+  assign strobe = valid_in;
+
+  // sample counts, updated with the input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_count <= '0;
+      ring_fill <= '0;
+    end else if (smp_valid) begin
+      sample_count <= sample_count + 16'd1;
+      if (ring_fill != 12'(AGE_MAX)) begin
+        ring_fill <= ring_fill + 12'd1;
+      end
+    end
+  end
+
+  // position within the word
+  logic [1:0] slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+      wr_valid <= 1'b0;
+    end else begin
+      wr_valid <= valid_in && slot == 2'd3;
+      if (valid_in) begin
+        slot <= slot + 2'd1;
+      end
+    end
+  end
+
+  // word position, w = 3 row + macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_macro <= '0;
+      wr_row <= '0;
+    end else if (wr_valid) begin
+      if (wr_macro == 2'd2) begin
+        wr_macro <= 2'd0;
+        wr_row <= wr_row + 8'd1;
+      end else begin
+        wr_macro <= wr_macro + 2'd1;
+      end
+    end
+  end
+
+  // packing
+  for (genvar e = 0; e < NUM_ELEM; e++) begin : g_elem
+    for (genvar k = 0; k < 4; k++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (valid_in && slot == 2'(k)) begin
+          wr_data[64*e + 16*k +: 16] <= data_in[16*e +: 16];
+        end
+      end
+    end
+  end
+
+endmodule
