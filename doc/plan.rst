@@ -31,14 +31,17 @@ Clock          Period (func)      Period (shift)    Uncertainty setup   Domain
 Hold uncertainty is 0.05 ns on both. The two clocks are asynchronous. The
 only crossings are the AHB bridge request and acknowledge with their bundled
 address, direction, write data and read data, the interrupt level, and the
-two reset-status levels. In functional mode ``test_mode`` and ``scan_en`` are
+core reset-status level. In functional mode ``test_mode`` and ``scan_en`` are
 low. In shift mode both are high and both clocks run at 20 MHz.
 
 ``core_rst_n`` asserts asynchronously and is released through a two-stage
 ``reset_sync`` in the core domain, which ``test_mode`` bypasses.
 ``fabric_rst_n`` is the AHB-Lite bus reset. The system releases it
 synchronously to ``fabric_clk``, so the AHB front end takes it directly.
-Each domain sees the other's reset as a level through a ``sync_2ff``.
+The fabric side sees the core's reset as a level through a ``sync_2ff``. The
+core side needs no copy of the fabric reset, because a fabric reset clears
+the bridge request, which the core side already follows through its own
+synchronizer.
 
 A reset of the core domain alone clears the ring pointers, the descriptor
 queue, the running sums, the solver (calibration offsets included), the
