@@ -178,6 +178,7 @@ module aoa
   capture u_capture (
     .clk          (core_clk),
     .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_data     (smp_data),
     .strobe       (strobe),
@@ -210,6 +211,7 @@ module aoa
   pulse_sequencer u_pulse_sequencer (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .strobe           (strobe),
     .sample_count     (sample_count),
     .ring_fill        (ring_fill),

@@ -8,6 +8,7 @@ module capture
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   smp_valid,
   input  logic [NUM_ELEM*16-1:0] smp_data,
   output logic                   strobe,
@@ -80,14 +81,24 @@ module capture
     end
   end
 
-  // packing
-  for (genvar e = 0; e < NUM_ELEM; e++) begin : g_elem
-    for (genvar k = 0; k < 4; k++) begin : g_slot
-      always_ff @(posedge clk) begin
-        if (valid_in && slot == 2'(k)) begin
-          wr_data[64*e + 16*k +: 16] <= data_in[16*e +: 16];
-        end
-      end
+  // packing, gated per slot
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic                   slot_clk;
+    logic [NUM_ELEM*16-1:0] samples;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (valid_in && slot == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      samples <= data_in;
+    end
+
+    for (genvar e = 0; e < NUM_ELEM; e++) begin : g_elem
+      assign wr_data[64*e + 16*k +: 16] = samples[16*e +: 16];
     end
   end
 

@@ -7,6 +7,7 @@ module descriptor_queue
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         strobe,
   input  logic         dsc_valid,
   output logic         dsc_ready,
@@ -93,19 +94,36 @@ module descriptor_queue
   logic [11:0]  entry_wait [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic write;
+    logic         write;
+    logic         entry_clk;
+    logic [7:0]   tag;
+    logic         long_reply;
+    logic         pos_expected;
+    logic [111:0] bits;
+    logic [11:0]  age;
 
     assign write = accept && write_pointer == 2'(i);
 
-    always_ff @(posedge clk) begin
-      if (write) begin
-        entry_tag[i] <= dsc_tag;
-        entry_long[i] <= dsc_long;
-        entry_pos_expected[i] <= dsc_pos_expected;
-        entry_bits[i] <= dsc_bits;
-        entry_age[i] <= (dsc_age[15:12] != 4'd0) ? AGE_LIMIT : dsc_age[11:0];
-      end
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag <= dsc_tag;
+      long_reply <= dsc_long;
+      pos_expected <= dsc_pos_expected;
+      bits <= dsc_bits;
+      age <= (dsc_age[15:12] != 4'd0) ? AGE_LIMIT : dsc_age[11:0];
     end
+
+    assign entry_tag[i] = tag;
+    assign entry_long[i] = long_reply;
+    assign entry_pos_expected[i] = pos_expected;
+    assign entry_bits[i] = bits;
+    assign entry_age[i] = age;
 
     // The count runs in every entry and restarts on a write, so it needs no reset.
     always_ff @(posedge clk) begin

@@ -10,6 +10,7 @@ module pulse_sequencer
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         strobe,
   input  logic [15:0]  sample_count,
   input  logic [11:0]  ring_fill,
@@ -63,6 +64,7 @@ module pulse_sequencer
   descriptor_queue u_queue (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .strobe            (strobe),
     .dsc_valid         (dsc_valid),
     .dsc_ready         (dsc_ready),
