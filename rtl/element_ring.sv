@@ -44,9 +44,8 @@ module element_ring
   end
 
   // A word arrives at most once in 16 cycles and waits at most one read.
-  always_ff @(posedge clk) begin
-    assert (!(wr_valid && write_pending)) else $error("ring write overtaken");
-  end
+  assert property (@(posedge clk) disable iff (!rst_n) !(wr_valid && write_pending))
+    else $error("ring write overtaken");
 
   // read tracking
   logic       read_issued;
