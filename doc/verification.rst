@@ -1,0 +1,344 @@
+Angle-of-arrival validator: verification
+========================================
+
+The block is verified by one self-checking testbench, ``aoa_tb``, written
+from the specification and the interface document and not from the RTL. It
+drives every port of ``aoa`` as the neighbouring blocks would, and it checks
+every report, every register read and the crossing bus against results that
+the bit-true model computes beforehand. Nothing inside the design is probed.
+
+A run is chosen with ``+test=NAME``. The bench reads ``tests/cases/NAME.hex``,
+which ``model/gen_cases.py`` writes: the run's parameters, the replies and
+fruit of its sample stream, the descriptors, positions, AHB operations and
+``rpt_ready`` changes with the conditions under which each may start, and the
+expected reports. The generator runs the whole-block model
+(``model/aoa/top.py``, which joins the unit models) on the same stream, so the
+case file carries the expectation with the stimulus. The last line of a run is
+``BENCH PASS`` or ``BENCH FAIL``.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``aoa_tb.sv``
+     - clocks, the design as ``dut``, the crossing-bus and reset-port checks, watchdog, figures, verdict
+   * - ``reset_driver.sv``
+     - power-on reset and every requested reset, each held for exactly the minimum length
+   * - ``sample_source.sv``
+     - sample stream from the case's recipe
+   * - ``descriptor_driver.sv``
+     - descriptors in case order, random valid gaps
+   * - ``position_driver.sv``
+     - claimed positions in case order, random valid gaps
+   * - ``report_monitor.sv``
+     - ``rpt_ready`` back-pressure, report protocol, latency measurement
+   * - ``ahb_master.sv``
+     - AHB-Lite master with a second slave on the bus
+   * - ``tb_case_pkg.sv``
+     - case records, shared state, error reporting
+   * - ``tb_stimulus_pkg.sv``
+     - the sample recipe
+   * - ``tb_scoreboard_pkg.sv``
+     - expected reports and their comparison
+
+``core_clk`` runs at the ``+period_ns`` plusarg (6.25 ns by default) and
+``fabric_clk`` at 12.5 ns, started with a phase of its own that each case
+sets. The bench drives inputs with non-blocking assignments on the clock edge
+and samples outputs at the same edge, so it reads the values from before the
+edge. All random choices (valid gaps, back-pressure, sample spacing) come
+from the bench's own xorshift generators, seeded from the case, so a run is
+repeatable in any simulator.
+
+Reports are matched by tag. A report is compared with the oldest expected
+report of its tag that has not been seen, field by field, and a mismatch is
+printed with the run, the expected report's index, the tag, the field and both
+values. A report with no expectation is an error, and so is an expected
+report that never comes. Expectations may be optional with a mask of the tag
+alone. This is used only for replies that a core reset cuts off, because
+whether such a report left before the reset depends on timing.
+
+Power-on
+^^^^^^^^
+
+Both resets are low from time zero for 16 ``fabric_clk`` cycles, are
+released for four cycles and then fall again for the minimum length of 16
+cycles. The second fall gives every asynchronous reset a falling edge in a
+two-state simulator. A reset that is low from the start has no edge there, and
+clock-gated registers would keep their start value. The first period keeps a
+four-state simulator from clocking the design on unknown state, which RTL
+assertions would flag. Nothing is driven or judged until the second release.
+
+Sample stimulus
+---------------
+
+Whole sample streams are not stored. A case lists signal components, and the
+bench and the generator compute each sample from them by the same integer
+recipe. The generator checks its copy against the bench with a checksum of the
+stream at four points of each run.
+
+A component is a reply or a fruit interval. It has a start ``t`` in 1/16
+sample, a complex amplitude (I, Q) for each element (8-bit signed) and a
+carrier step ``f`` in 1/64 turn per sample. The generator derives the
+amplitudes from a plane wave from (u, v) on the element positions, a common
+phase, the component's level and, in the calibration run, a phase error per
+element.
+
+For stream sample ``s``, a component's weight ``w`` (0 to 16) is the overlap of
+``[16 s, 16 s + 16)`` with the component's pulses. A reply's pulses are slots
+of 128 units from ``t``: slots 0, 2, 7 and 9 for the preamble, and slot
+``16 + 2 i`` for a data bit i of 1 or ``17 + 2 i`` for a 0, with bit i in
+``dsc_bits[111 - i]``. A fruit component covers one interval ``[t, end)``. A
+start that is not a whole sample therefore gives partial edge samples, which
+is what the arrival-time refinement measures.
+
+With ``k = f (s - floor(t / 16)) mod 64`` and the table entry
+``(C_k, S_k) = (round(127 cos(2 pi k / 64)), round(127 sin(2 pi k / 64)))``,
+carried in the case file, each element sums
+
+.. code-block:: text
+
+   acc_I = sum over components of w (I C_k - Q S_k)
+   acc_Q = sum over components of w (I S_k + Q C_k)
+   value = saturate to [-128, 127] of (floor(acc / 2048) + noise)
+
+The noise comes from a 32-bit xorshift generator (shifts 13, 17 and 5),
+stepped twice per sample from the case's seed. Value k of a sample (element
+k/2, I for even k) takes nibble k of the two words, keeps its low
+``noise_bits`` bits and sign-extends them. The checksum is 32 bits,
+``c = 33 c + word`` over the three 32-bit words of ``smp_data``, low word first.
+
+The carrier step matters because replies overlap. A transponder may be
+1 MHz off 1090 MHz, so the generator picks ``f`` from -4 to 4 (0.25 MHz
+steps at 16 MSps). A pair product of one reply keeps a steady phase, while
+cross terms between two replies turn and partly cancel over a pulse.
+
+The stream index ``s`` counts every strobe of the run and does not restart at
+a core reset. The bench pauses the stream during a core reset and for eight
+cycles after it, and notes the index of the first sample after the release,
+which is the core's sample 0. Expected arrival times are written for a core
+that counts from the start of the run, and the bench subtracts 16 times that
+index before it compares them.
+
+Descriptor ages
+^^^^^^^^^^^^^^^
+
+The bench computes ``dsc_age`` in the cycle in which it raises ``dsc_valid``,
+as the index of the last sample strobed before that cycle less the reply's
+first sample. It raises ``dsc_valid`` only in a cycle with no strobe within
+two cycles either side, so the age does not depend on whether the core counts
+the strobe at the pin or after its input register. A case may also give an
+age directly, for the ages at and beyond 4095. A descriptor that is waiting
+at the port when a core reset starts is withdrawn and presented again, with a
+new age, after it.
+
+Case files
+----------
+
+Each line of a case file is a 384-bit record in hexadecimal, which
+``$readmemh`` reads. The header of every record is:
+
+===========  ==============================================================
+Bits         Field
+===========  ==============================================================
+383:376      kind
+375:368      flag to wait for (0 for none)
+367:360      flag to set when the record is done (0 for none)
+359:328      stream index to wait for
+327:312      number of reports received to wait for
+311:296      descriptor to wait for, as its index plus one (0 for none)
+295:280      delay in core cycles, after the descriptor's acceptance or the
+             other conditions
+279:272      options of the kind
+271:0        payload
+===========  ==============================================================
+
+The kinds are parameter (1), reply (2), fruit (3), descriptor (4), position
+(5), expected report (6), AHB operation (7), ``rpt_ready`` setting (8),
+checksum (9), sample spacing (10) and carrier table (11). Flags, descriptor
+acceptances and report counts are how the agents keep the order that the
+expected results rely on. The AHB operations are write, read (with a mask and
+an optional second accepted value), idle, wait for ``irq``, wait until every
+mandatory report is in, a reset of either or both domains, and a transfer to
+the other slave. A write or read may also start a reset a given number of
+core cycles after its address phase.
+
+The generator's header line says that the file is generated. Running
+``python3 model/gen_cases.py`` from the project's root writes every case, and
+``python3 model/gen_cases.py NAME`` one of them. A second run gives identical
+files.
+
+Timing of the expectations
+--------------------------
+
+The model is placed on a core-cycle time line. It takes a descriptor when the
+generator's copy of the four-entry queue says it is taken, gives the
+direction 480 cycles later for a long reply (256 for a short one) and 265
+cycles more for the solve, and offers positions at the cycles that their
+conditions give. The validator model then runs cycle by cycle with its table
+timers. Where an outcome depends on order, the case is laid out so that it
+does not:
+
+* A calibration update must not land within 100 cycles of any solve's start.
+  When one would, the generator moves that reply's claimed position by 0.02
+  in u, so that it is no longer validated inside the tight window, and builds
+  the case again.
+* In the tables and back-pressure runs no position may reach the validator
+  within 120 cycles of a direction, and counters are read only when no
+  timeout falls within 1,500 cycles of the read.
+* A descriptor must be taken at least 40 samples inside the ring's age limits,
+  unless the case means it to be overrun.
+
+The generator stops with an error when one of these fails, and a case is never
+written with an ambiguous outcome.
+
+Runs
+----
+
+R1 to R11 are the findings of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 18 26
+
+   * - Run
+     - What it covers
+     - Rule or finding
+     - Pass criteria
+   * - workload
+     - 40 long replies at random at 150,000 per second (16 MSps), overlapping 18 deep, with fruit pulses, then 16 long replies back to back and five with positions after their directions, all with ``rpt_ready`` high. This run gives the activity for power.
+     - R2; interface, section Reports
+     - every report exact, no overrun, at least 150,000 replies per second back to back, latency of every measured pairing at most 40 cycles
+   * - phases
+     - 24 replies, long and short, covering every start phase (start mod 12) and seven with a pulse across the ring's end, at 4-cycle sample spacing
+     - R3; specification, section Ring addressing
+     - every report exact
+   * - garbled
+     - fruit over pulse 0, over pulses 0 to 19, over pulse 1, over the last pulse, over single data pulses, and over the late half of preamble pulses 2 and 3
+     - specification, section Screening
+     - every report exact; the generator first checks the planned counts on all 15 baselines and the unchanged arrival time
+   * - backtoback
+     - 24 short and long replies queued back to back, checked reply by reply
+     - R1
+     - every report exact
+   * - tables
+     - 20 replies, a descriptor every 1,000 cycles, with positions up to 12,250 cycles late; a missing position, a position without a reply, a duplicate, a position after its direction timed out, and four directions waiting while their positions come one after another
+     - R6; interface, section Claimed positions
+     - every report exact, counters exact, latency of every measured pairing at most 40 cycles, no stall
+   * - backpressure
+     - random ``rpt_ready``, then ``rpt_ready`` held low until the report queue, both tables and the descriptor queue are full, one descriptor held at the port for about 6,200 samples, and ages of 1926, 1990, 2950, 1020 (short), 3000, 4095, 4096 and 65535
+     - R10; interface, sections Reports and Descriptors
+     - every report exact, one report per descriptor, report protocol
+   * - calibration
+     - two tight validations during one solve, six in a row, a position that arrives after the next solve, offsets written over AHB, a gain change before and after COMMIT
+     - R7; specification, section Solver
+     - every report exact (bit 51 included), every offset read exact; the generator first checks that the report inside the solve would differ had the updates come first
+   * - ahb
+     - reset value of every register, every writable field, writes that change nothing, ERROR for sizes 0, 1 and 3 and for low address bits 1 to 3, transfers back to back and behind an ERROR, transfers to another slave with wait states, COMMIT seen in the verdicts, all four interrupt sources, RW1C, the enable mask, counters, ERROR during a core reset
+     - specification, section Registers; R8
+     - every read value and response exact, ``irq`` at the expected level within its bound
+   * - resets
+     - a core reset, a fabric reset and both together in mid-traffic, each followed by a write and a read in the first cycle after the release; a reply captured before a core reset (overrun); 24 fabric and 24 core resets, each a core cycle further into an AHB write than the one before
+     - R8, R9; interface, section Resets
+     - every mandatory report exact, reports cut off by a core reset absent or exact, every read holds the old or the new value (fabric) or the reset value (core), no hang
+
+Every run also checks, in every cycle, that ``xbus_out`` is ``xbus_in`` of two
+cycles before on random data, that ``dsc_ready``, ``pos_ready`` and
+``rpt_valid`` are low while ``core_rst_n`` is low, that they are known after
+the reset, that ``rpt_data`` holds while a report waits, that an ERROR
+response has its two cycles, and that ``ahb_hreadyout`` is high when the slave
+has no transfer. Resets are always held for exactly the minimum length, 16
+``fabric_clk`` cycles.
+
+The watchdog fails a run that goes 50,000 cycles without a transfer on any
+port, a reset or a finished AHB operation, or that passes its case's cycle
+limit.
+
+The pulse-window cases of the first late change (``eco1_window``: windows over
+the preamble, over data pulses, over the last pulse and over the whole reply)
+are generated with the model's pulse filter. They carry the window in
+``dsc_reserved`` with the first pulse in bits 6:0, the last in bits 13:7 and a
+valid bit in bit 15, which is an assumption until that change is specified.
+The base testbench has no run for them, and against the base RTL they fail,
+as they should.
+
+Figures
+-------
+
+The workload run prints two figures. ``FIGURE replies_per_s`` is the
+back-to-back capacity: over the 16 long replies that are queued back to back,
+(16 - 1) divided by the time from the first of their reports to the last, at
+the run's clock period. Their positions come before their directions, so each
+report follows its direction by a fixed delay and the report spacing is the
+correlator's service time. ``FIGURE report_latency_cycles`` is the worst
+latency measured, in core cycles, from a claimed position's acceptance to the
+transfer of its report. A position is measured only when the bench knows that
+its direction already exists: it must be accepted after a bound that the bench
+keeps from the descriptors' acceptances (500 cycles a long reply and 280 a
+short one, taken one after another, plus 300 for the solve), with
+``rpt_ready`` high since well before. The tables run measures the same
+latency and fails above 40 cycles, but prints no figure.
+
+With the RTL of this revision at 6.25 ns the workload gives 331,950 replies
+per second and a worst latency of 35 cycles.
+
+Checks seen to fail
+-------------------
+
+Each kind of check was run once on a bad input and failed the run:
+
+==========================================  ===========================================================
+Bad input                                   Result
+==========================================  ===========================================================
+one bit of an expected u flipped            ``report mismatch: case workload entry 28 tag 29 field u
+                                            expected 192 got 193``
+one expected report removed                 ``unexpected report: tag 1 ...``
+a descriptor waiting on a flag never set    ``watchdog: nothing moved for 50000 cycles``, then
+                                            ``missing report`` for each report due
+an expected register value changed          ``read 0x414f4102, expected 0x414f4103``
+one expected checksum changed               ``sample stream checksum at 1000 is ..., the case expects ...``
+``+latency_limit=30``                       ``report for tag 18 left 35 cycles after its position``
+``+capacity_min=400000``                    ``capacity: 331950 long replies per second back to back``
+``+xbus_stages=1``                          ``xbus_out is not xbus_in of two cycles before``
+no case file                                ``the case holds no expected report``
+==========================================  ===========================================================
+
+The three plusargs exist only to show that these checks can fail. The unit
+models carry their own self-tests, and the whole-block model's self-test in
+``model/aoa/top.py`` includes a wrong direction that it must catch.
+
+Running
+-------
+
+The runs are ``+test=workload``, ``phases``, ``garbled``, ``backpressure``,
+``tables``, ``calibration``, ``ahb``, ``resets`` and ``backtoback``, each run
+from the project's root. ``+verbose`` prints every transfer and reset. The
+simulator needs the SRAM model of the PDK with ``FUNCTIONAL`` defined. All
+nine runs take about 12 s together in the simulator of the sign-off flow and
+pass in the team's four-state simulator as well. Both simulators were run with
+a behavioral model of the clock-gate cell, because the PDK's model of it is
+built on a primitive that the two-state simulator does not take.
+
+Limits
+------
+
+* The start state before the first reset is whatever the simulator gives.
+  The resets and workload runs also pass from two random start states of the
+  design in the four-state simulator, and the gate-level runs of sign-off
+  start from random states and from all ones.
+* In the workload about 60% of the random replies are too garbled to solve and
+  are reported unsolved. At 150,000 long replies per second the stream
+  overlaps 18 deep. This is the expected result, and the verdicts of clean
+  replies are covered by the other runs.
+* A garbled pulse 1 costs two pulses, not one: at score 1 it reseeds the
+  running sum, and the next clean pulse reseeds it back. The garbled run
+  expects n = 114 for it, as the specification's rules give.
+* The fabric clock keeps a fixed phase against the core clock within a run.
+  The reset sweeps step through core cycles, so every cycle of a bridge
+  transfer is hit, but the synchronizers are not exercised at every phase.
+* Only the pulse-window change has expectations. The element-disable change
+  has none yet.
