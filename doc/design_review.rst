@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and again later by a second reading of the plan.
+Each fault below was shown with a concrete failing case. The table gives the
+case, its severity, the fix now in the specification, and the test or run
+that covers it. Bench runs are named as in the verification plan
+(Angle-of-arrival validator: verification, section Runs).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At two lanes the next reply's first pulse reseeds the running sums
+       about 29 cycles after a reply ends, while the solver still needs them
+       for up to 240 cycles.
+     - high
+     - The solver copies the sums into its input buffer in one cycle at the
+       reply's end. The sequencer starts no reply while one waits to be
+       taken, so the buffer is never written while full.
+     - run ``backtoback``; assertion in the solver on a write while full
+   * - R2
+     - The cell table summed to 117,300 rather than 105,000, so the sizing
+       rule picked one lane. At one lane the correlator is 89% busy at
+       150,000 long replies per second and about 6% of replies overrun.
+     - high
+     - ``LANES = 2``, the smallest value that keeps the queue inside the
+       ring (specification, section Descriptor queue and sizing). The
+       planned size is corrected to the count at two lanes.
+     - run ``workload`` (no overrun, figure ``bench_replies_per_s``)
+   * - R3
+     - A reply starting at sample 8 has a pulse in words that lie in
+       different rows of different macros, so one shared row loses four
+       samples. Seven of twelve pulse positions straddle a row.
+     - high
+     - Each macro m reads row (w + ((m - w) mod 3)) div 3 for a window that
+       starts at word w, with 255 wrapping to 0. The three rows are shared
+       by all elements.
+     - run ``phases`` (every start modulo 12, across the ring wrap)
+   * - R4
+     - With the preamble seeding S untested, a later pulse window over the
+       preamble could not stop pulses 2 and 3, and a window over pulses 0
+       to 5 would leave S at zero.
+     - high
+     - Each baseline has a seeded bit. The first allowed pulse seeds, and
+       the pulse filter gates the whole update enable.
+     - model cases with windows over the preamble, the data and the last
+       pulse (base: model only)
+   * - R5
+     - A descriptor queue entry fills its clock leaves, so the pulse window
+       of the first late change finds no free sink slot on a frozen tree.
+     - high
+     - Leaves of at most 6 sinks in the sequencer, screening, solver and
+       register regions.
+     - floorplan and clock check in CI (free sink slots per region)
+   * - R6
+     - With positions 12,000 cycles late, four directions fill their table,
+       the solver stalls, eight early positions fill theirs and
+       ``pos_ready`` drops until a timeout.
+     - high
+     - Neither table refuses an entry. A direction at a full table evicts
+       the oldest (position timeout) and a position replaces the oldest
+       (counted as dropped).
+     - run ``tables``
+   * - R7
+     - Two tight validations within one solve could neither wait for the
+       solver nor be dropped honestly.
+     - medium
+     - Replaced by the fix for case S2 below: every tightly validated reply
+       updates the offsets, in order, between solves.
+     - run ``calibration``
+   * - R8
+     - With a synchronizer on the AHB front end's reset, a write in the
+       first cycle after ``fabric_rst_n`` rises is lost with OKAY.
+     - medium
+     - ``fabric_rst_n`` is the bus reset, taken directly by the front end
+       and timed by recovery and removal.
+     - run ``resets``
+   * - R9
+     - A fabric reset just before the core samples the bundled address and
+       data clears them inside the core's setup window.
+     - medium
+     - Bundle registers have no reset. Only request, acknowledge and state
+       registers are reset.
+     - run ``resets`` (every cycle of a handshake)
+   * - R10
+     - With ``rpt_ready`` low for 4.1 ms a waiting descriptor's 16-bit age
+       wraps back into the ring.
+     - medium
+     - The internal age saturates at 4095.
+     - run ``backpressure``
+   * - R11
+     - Macro input hold is up to 1.05 ns at slow, and a 0.5 ns early macro
+       clock leaves about -0.3 ns.
+     - medium
+     - The macro clock branch is about 1.0 ns ahead at slow, and hold
+       repair adds delay cells where that is not enough.
+     - hold at both corners in the first full sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Fruit garbles only the first preamble pulse, which seeds S. The clean
+       pulses that follow are all rejected against the fruit's phase, the
+       baseline ends with n = 1 and the reply is unsolved. Fruit over the
+       first 20 pulses can make the fruit's direction win.
+     - high
+     - A score per baseline rises on each accepted pulse (up to 7) and falls
+       on each rejected one. A reject at a score of 1 reseeds S and n from
+       the current pulse.
+     - run ``garbled``
+   * - S2
+     - The solver kept raw phases only for its latest reply, so a reply
+       whose position arrives after the next solve never updated the
+       calibration. At 150,000 replies per second with positions 20 µs late
+       calibration almost stops.
+     - high
+     - The solver keeps each solved reply's raw phases and weights in one of
+       8 slots until the validator returns it. Tight validations queue their
+       updates, and the solver applies every queued update before its next
+       solve.
+     - run ``calibration``
+   * - S3
+     - With ``rpt_ready`` low, a direction that finds its table full must
+       evict into a full report queue, so its report is lost or wrong.
+     - high
+     - While the report queue is full the validator takes no direction and
+       no position, and its timers stop. The stall reaches ``dsc_ready``,
+       and replies that wait too long are reported as overrun.
+     - run ``backpressure``
+   * - S4
+     - With the pulse window of the first late change covering a whole
+       reply, S and n keep the previous reply's values and the solver
+       reports the previous aircraft's direction.
+     - high
+     - Every baseline's state, n included, is cleared at the first pulse of
+       each reply in the base design, so an unseeded baseline has weight 0.
+     - run ``garbled`` (base); model case with a window over all pulses
+   * - S5
+     - Four positions accepted in successive cycles each need about 20
+       products, so the fourth report misses the 40-cycle latency.
+     - medium
+     - The predicted direction is computed when a position is accepted and
+       stored in the table. ``pos_ready`` is low while that engine is busy,
+       so a match needs only the comparison.
+     - run ``tables``; latency assertion in the validator
+   * - S6
+     - Fruit over the late half of a preamble pulse is rejected by
+       screening, but the early and late half sums still include it, so a
+       correct arrival time is shifted.
+     - medium
+     - Half sums follow S: they take only preamble pulses that seed or are
+       accepted, and are cleared on a reseed. With none left the unrefined
+       reply start is reported.
+     - run ``garbled``
