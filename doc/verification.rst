@@ -214,9 +214,9 @@ R1 to R11 are the findings of the design review.
      - R2; interface, section Reports
      - every report exact, no overrun, at least 150,000 replies per second back to back, latency of every measured pairing at most 40 cycles
    * - phases
-     - 24 replies, long and short, covering every start phase (start mod 12) and seven with a pulse across the ring's end, at 4-cycle sample spacing
-     - R3; specification, section Ring addressing
-     - every report exact
+     - 24 replies, long and short, covering every start phase (start mod 12) and seven with a pulse across the ring's end, at 4-cycle sample spacing; then a weak reply whose baseline sums all lie below 2^14, and two replies near the horizon whose claimed positions have x, or y, as the one component that sets the geometry engine's common shift
+     - R3; specification, sections Ring addressing, Phases and Geometry
+     - every report exact; the generator first checks that the weak reply is solved with every sum below 2^14, and which component sets the shift
    * - garbled
      - fruit over pulse 0, over pulses 0 to 19, over pulse 1, over the last pulse, over single data pulses, and over the late half of preamble pulses 2 and 3
      - specification, section Screening
@@ -226,13 +226,13 @@ R1 to R11 are the findings of the design review.
      - R1
      - every report exact
    * - tables
-     - 20 replies, a descriptor every 1,000 cycles, with positions up to 12,250 cycles late; a missing position, a position without a reply, a duplicate, a position after its direction timed out, and four directions waiting while their positions come one after another
-     - R6; interface, section Claimed positions
-     - every report exact, counters exact, latency of every measured pairing at most 40 cycles, no stall
+     - 20 replies, a descriptor every 1,000 cycles, with positions up to 12,250 cycles late; a missing position, a position without a reply, a duplicate, a position after its direction timed out, and four directions waiting while their positions come one after another; then, on empty tables, six waiting positions of which the first pairs, a new position that takes its place, and the sixth pairing before the new one's direction comes
+     - R6; interface, section Claimed positions; specification, section Tables and pairing
+     - every report exact, counters exact, latency of every measured pairing at most 40 cycles, no stall; the generator first checks the order of the arrivals in the last part
    * - backpressure
-     - random ``rpt_ready``, then ``rpt_ready`` held low until the report queue, both tables and the descriptor queue are full, one descriptor held at the port for about 6,200 samples, and ages of 1926, 1990, 2950, 1020 (short), 3000, 4095, 4096 and 65535
-     - R10; interface, sections Reports and Descriptors
-     - every report exact, one report per descriptor, report protocol
+     - random ``rpt_ready``, then ``rpt_ready`` held low until the report queue, both tables and the descriptor queue are full, one descriptor held at the port for about 6,200 samples, and ages of 1926, 1990, 2950, 1020 (short), 3000, 4095, 4096 and 65535. TIMEOUT is 8,000, so the four directions held through the stall pair after about 4,000 cycles in which the validator runs, but would expire had the timer run through the 28,000 cycles of the stall
+     - R10; interface, sections Reports and Descriptors; specification, section Back-pressure
+     - every report exact, one report per descriptor, report protocol; the generator first checks both waits against TIMEOUT
    * - calibration
      - two tight validations during one solve, six in a row, a position that arrives after the next solve, offsets written over AHB, a gain change before and after COMMIT
      - R7; specification, section Solver
@@ -248,10 +248,11 @@ R1 to R11 are the findings of the design review.
 
 Every run also checks, in every cycle, that ``xbus_out`` is ``xbus_in`` of two
 cycles before on random data, that ``dsc_ready``, ``pos_ready`` and
-``rpt_valid`` are low while ``core_rst_n`` is low, that they are known after
-the reset, that ``rpt_data`` holds while a report waits, that an ERROR
-response has its two cycles, and that ``ahb_hreadyout`` is high when the slave
-has no transfer. Resets are always held for exactly the minimum length, 16
+``rpt_valid`` are low while ``core_rst_n`` is low and as sampled at the first
+two ``core_clk`` edges after it rises (the core leaves reset through a
+two-stage synchronizer), that they are known after the reset, that
+``rpt_data`` holds while a report waits, that an ERROR response has its two
+cycles, and that ``ahb_hreadyout`` is high when the slave has no transfer. Resets are always held for exactly the minimum length, 16
 ``fabric_clk`` cycles.
 
 The watchdog fails a run that goes 50,000 cycles without a transfer on any
@@ -289,7 +290,8 @@ per second and a worst latency of 35 cycles.
 Checks seen to fail
 -------------------
 
-Each kind of check was run once on a bad input and failed the run:
+Each kind of check was run once on a bad input and failed the run, or, for the
+generator's checks, stopped the generator:
 
 ==========================================  ===========================================================
 Bad input                                   Result
@@ -305,6 +307,13 @@ one expected checksum changed               ``sample stream checksum at 1000 is 
 ``+capacity_min=400000``                    ``capacity: 331950 long replies per second back to back``
 ``+xbus_stages=1``                          ``xbus_out is not xbus_in of two cycles before``
 no case file                                ``the case holds no expected report``
+``reset_sync`` mutant with one stage        ``pos_ready is not low at core_clk edge 2 after a core
+                                            reset``
+TIMEOUT 30,000 in backpressure              ``backpressure: held directions wait [(4019, 28576), ...]
+                                            cycles (running, in all) against a timeout of 30000``
+the x reply of phases at u = 0.5            ``phases: x does not set the common shift alone: [8, 9, 7]``
+the weak reply of phases at level 8         ``phases: the weak reply has a sum of 31982 or is unsolved``
+late new position, last part of tables      ``tables: part three arrives in the order [('pos', 28), ...]``
 ==========================================  ===========================================================
 
 The three plusargs exist only to show that these checks can fail. The unit
@@ -322,6 +331,31 @@ nine runs take about 12 s together in the simulator of the sign-off flow and
 pass in the team's four-state simulator as well. Both simulators were run with
 a behavioral model of the clock-gate cell, because the PDK's model of it is
 built on a primitive that the two-state simulator does not take.
+
+Mutants left
+------------
+
+The sign-off mutants check draws its mutants from the RTL. Three of the
+current draw survive the bench, because none of them changes what the ports
+show within the specification and the runs' time:
+
+* ``ahb_fabric_side``: the bundled write data is also loaded in the first
+  cycle of an ERROR response (``state == DATA`` with state bit 1 stuck at 1).
+  Every write passes through DATA, which loads the register again, before it
+  raises its request, and the core side copies the bundle only while the
+  request is up. The extra load is never taken.
+* ``element_ring``: ``write_pending`` stuck at 1 in one ring. The ring then
+  writes its last word again, with the same data, in every cycle without a
+  read. The one write that differs follows a core reset in which the last word
+  before the reset and the first word after it both go to macro 0, so the new
+  word also lands in the old word's row. The ``ring_fill`` rule keeps every
+  read away from that row until the writer has passed it again.
+* ``regs``: the carry into the upper half of POS_TIMEOUT_COUNT stuck at 0.
+  It shows only at the 65,536th position timeout. Each timeout needs a solved
+  reply, which holds the correlator for about 265 core cycles even when short
+  replies come back to back, so a run would need some 17 million cycles. That
+  is about six minutes in the simulator of the sign-off flow, against 40 s for
+  all runs together.
 
 Limits
 ------

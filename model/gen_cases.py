@@ -861,8 +861,21 @@ def run_phases(avoid):
         c = case.reply(16 * start + rng.randint(0, 15), scene.amplitudes(u, v, rng.uniform(50, 90)),
                        long=long, bits=bits)
         replies.append((c, u, v))
-    last = max(c.start16 // 16 for c, u, v in replies)
-    case.generate(last + 2200)
+
+    # the edges of two normalizations: a weak reply whose baseline sums lie below 2^14, and two
+    # replies near the horizon whose claimed positions have x, or y, as the one component that
+    # sets the geometry engine's common shift
+    edge_rng = random.Random(2202)
+    edges = []
+    s = max(c.end16 // 16 for c, u, v in replies) + 100
+    for kind, u, v, level in (("weak", 0.32, -0.29, 5), ("x", 0.8, 0.3, 70), ("y", 0.3, -0.8, 70)):
+        c = case.reply(16 * s + edge_rng.randint(0, 15),
+                       scene.amplitudes(u, v, level, edge_rng.uniform(0, 2 * math.pi)), long=False,
+                       bits=edge_rng.getrandbits(112), freq=edge_rng.randint(-4, 4))
+        edges.append((kind, c, u, v))
+        s += 1024 + edge_rng.randint(60, 140)
+
+    case.generate(s + 2200)
 
     starts = sorted({(c.start16 // 16) % 12 for c, u, v in replies})
     wraps = sum(ring_wrap_pulse(c.start16 // 16, c.bits, c.long) for c, u, v in replies)
@@ -876,7 +889,33 @@ def run_phases(avoid):
                                 at=c.start16 // 16 + length + 16 + rng.randint(50, 100), wait_flag=1)
         position_for(case, scene, tag, index, u, v, "none" if tag % 4 == 0 else "early",
                      avoid=avoid)
-    reports = case.finish(expect_count=len(replies))
+
+    tag = len(replies)
+    for kind, c, u, v in edges:
+        tag += 1
+        index = case.descriptor(tag, c, at=c.start16 // 16 + 1024 + 16 + edge_rng.randint(50, 100),
+                                wait_flag=1)
+        xyz = claim(case, scene, u, v, "consistent", 0.02 if tag in avoid else 0.0)
+        if kind == "weak":
+            weak_tag, weak_reply = tag, c
+        else:
+            trace = {}
+            validator.geometry(xyz, scene.sc_pos, scene.attitude, trace)
+            sign_bits = [validator.redundant_sign_bits(a & ((1 << 42) - 1), 42) for a in trace["a"]]
+            axis = "xy".index(kind)
+            if sign_bits[axis] >= min(b for k, b in enumerate(sign_bits) if k != axis):
+                raise RuntimeError(f"phases: {kind} does not set the common shift alone: {sign_bits}")
+        case.position(tag, xyz, after_dsc=index, delay=edge_rng.randint(0, 200))
+    reports = case.finish(expect_count=len(replies) + len(edges))
+
+    c = weak_reply
+    sums = top.make_reply(case.sample, weak_tag, c.start16 // 16, c.bits, c.long, 1,
+                          case.block.regs.cfg("TAN_LIMIT")).s
+    largest = max(max(abs(re), abs(im)) for re, im in sums)
+    word = [r["word"] for r in reports if r["tag"] == weak_tag][0]
+    if largest >= 1 << 14 or validator.unpack_report(word)["verdict"] == validator.UNSOLVED:
+        raise RuntimeError(f"phases: the weak reply has a sum of {largest} or is unsolved")
+    case.notes.append(f"weak reply: largest baseline sum {largest}")
     return case, reports
 
 
@@ -1132,10 +1171,39 @@ def run_tables(avoid):
         case.position(tag - 3 + j, xyz, after_dsc=last_index,
                       delay=bound - case.dscs[last_index]["accept"], late=True)
 
+    # part three, on empty tables: six positions wait, the first pairs and a new position takes
+    # its place, then the sixth pairs, and the new one must still be there for its direction
+    case.report_cycle(tag)
+    while case.block.validator.positions or case.block.validator.directions:
+        case.run_model(case.block.cycle + 100)
+    before = len(case.block.validator.accepted)
+    at = case.sample_at(case.block.cycle + 400)
+    c, u, v = serving(replies, at)
+    tag += 1
+    first = case.descriptor(tag, c, at=at)
+    case.position(tag, claim(case, scene, u, v, "consistent", 0.02 if tag in avoid else 0.0),
+                  after_dsc=first)
+    for orphan in range(210, 214):
+        case.position(orphan, scene.claimed(u, v), after_dsc=first)
+    tag += 1
+    sixth = case.descriptor(tag, c, after_dsc=first, delay=600)
+    case.position(tag, claim(case, scene, u, v, "consistent", 0.02 if tag in avoid else 0.0),
+                  after_dsc=first)
+    direction = case.dscs[first]["take"] + top.SERVICE_CYCLES[False] + top.SOLVE_CYCLES
+    tag += 1
+    case.position(tag, claim(case, scene, u, v, "consistent", 0.02 if tag in avoid else 0.0),
+                  after_dsc=first, delay=direction + 250 - case.dscs[first]["accept"])
+    case.descriptor(tag, c, after_dsc=sixth, delay=600)
+
     reports = case.finish(expect_count=tag, measure=0b001)
     conflicts = case.event_conflicts(any_tag=True)
     if conflicts:
         raise RuntimeError(f"tables: positions and directions too close: {conflicts[:6]}")
+    order = [(kind, t) for kind, cycle, t in case.block.validator.accepted[before:]]
+    planned = ([("pos", tag - 2)] + [("pos", t) for t in range(210, 214)] +
+               [("pos", tag - 1), ("dir", tag - 2), ("pos", tag), ("dir", tag - 1), ("dir", tag)])
+    if order != planned:
+        raise RuntimeError(f"tables: part three arrives in the order {order}")
     drops = case.block.regs.read(regmap.BY_NAME["POS_DROPPED_COUNT"].offset)
     timeouts = case.block.regs.read(regmap.BY_NAME["POS_TIMEOUT_COUNT"].offset)
     case.notes.append(f"model: {timeouts} position timeouts, {drops} positions dropped")
@@ -1164,7 +1232,8 @@ def run_backpressure(avoid):
     case = Case("backpressure", seed=606, spacing=(4, 4), noise_bits=1, dsc_gap=(0, 12),
                 pos_gap=(0, 12))
     scene = Scene(case.rng)
-    case.configure(scene, BASE_REGISTERS + [("TIMEOUT", 0xFFFFFF), ("TIGHT_WINDOW", 16)])
+    timeout = 8000
+    case.configure(scene, BASE_REGISTERS + [("TIMEOUT", timeout), ("TIGHT_WINDOW", 16)])
     rng = case.rng
 
     replies = short_replies(case, scene, 100, 12)
@@ -1256,6 +1325,20 @@ def run_backpressure(avoid):
     conflicts = case.event_conflicts(any_tag=True)
     if conflicts:
         raise RuntimeError(f"backpressure: positions and directions too close: {conflicts[:6]}")
+
+    # the held directions pair within TIMEOUT of the validator's running cycles, but would
+    # expire had the timer run through the stall
+    accepted = {(kind, t): cycle for kind, cycle, t in case.block.validator.accepted}
+    waits = []
+    for t, index, u, v in waiting:
+        written = accepted[("dir", t)]
+        paired = accepted[("pos", t)] + validator.GEOMETRY_CYCLES
+        waits.append((case.block.timer[paired] - case.block.timer[written], paired - written))
+    if not max(w[0] for w in waits) + 1000 < timeout < min(w[1] for w in waits) - 1000:
+        raise RuntimeError(f"backpressure: held directions wait {waits} cycles (running, in all) "
+                           f"against a timeout of {timeout}")
+    case.notes.append(f"held directions wait at most {max(w[0] for w in waits)} running cycles "
+                      f"and at least {min(w[1] for w in waits)} in all")
     return case, reports
 
 

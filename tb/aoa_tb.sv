@@ -236,15 +236,29 @@ module aoa_tb;
     end
   end
 
-  // no port accepts a transfer while the core is in reset
+  // No port accepts a transfer while the core is in reset. The release passes a two-stage
+  // synchronizer, so the core is still in reset at the first two core_clk edges after
+  // core_rst_n rises, and the outputs sampled at those edges must be low too.
+  int release_edges;
+
+  initial
+    release_edges = 0;
+
   always @(posedge core_clk) begin
-    if (start && !core_rst_n && core_cycle > 2) begin
+    if (!core_rst_n)
+      release_edges = 0;
+    else if (release_edges < 3)
+      release_edges++;
+    if (start && release_edges <= 2 && core_cycle > 2) begin
+      string when;
+      when = (release_edges == 0) ? "during a core reset" :
+             $sformatf("at core_clk edge %0d after a core reset", release_edges);
       if (dsc_ready !== 1'b0)
-        fail("dsc_ready is not low during a core reset");
+        fail($sformatf("dsc_ready is not low %s", when));
       if (pos_ready !== 1'b0)
-        fail("pos_ready is not low during a core reset");
+        fail($sformatf("pos_ready is not low %s", when));
       if (rpt_valid !== 1'b0)
-        fail("rpt_valid is not low during a core reset");
+        fail($sformatf("rpt_valid is not low %s", when));
     end
   end
 

@@ -65,7 +65,8 @@ class Block:
 
     take() and position() schedule the port events in any order; run()
     replays them cycle by cycle. Reports come back with their tag, word and
-    the cycle in which they were pushed.
+    the cycle in which they were pushed. timer keeps the validator's timer of
+    every cycle.
     """
 
     def __init__(self, sample):
@@ -74,6 +75,7 @@ class Block:
         self.reports = []
         self.solve_cycles = []
         self.drop_cycles = []
+        self.timer = []
         self.updates = 0
         self.cycle = 0
         self.reset()
@@ -145,6 +147,7 @@ class Block:
         while self.cycle < until:
             while self.pending and self.pending[0]["cycle"] <= self.cycle:
                 self.solve(self.pending.pop(0))
+            self.timer.append(self.validator.now)
             self.validator.step()
             for report in self.validator.reports[self.seen:]:
                 self.finish(report)
