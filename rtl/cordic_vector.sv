@@ -46,9 +46,11 @@ module cordic_vector (
   // one iteration
   logic signed [19:0] x_step;
   logic signed [19:0] y_step;
+  logic [17:0]        z_next;
 
   assign x_step = x >>> step;
   assign y_step = y >>> step;
+  assign z_next = y[19] ? z - angle : z + angle;
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,15 +86,20 @@ module cordic_vector (
       if (!y[19]) begin
         x <= x + y_step;
         y <= y - x_step;
-        z <= z + angle;
       end else begin
         x <= x - y_step;
         y <= y + x_step;
-        z <= z - angle;
       end
+      z <= z_next;
     end
   end
 
-  assign phase = z[17:2];
+  // The phase gets a register of its own, because it drives every store flop
+  // of its baselines and would otherwise load the angle adder.
+  always_ff @(posedge clk) begin
+    if (running && step == 4'd15) begin
+      phase <= z_next[17:2];
+    end
+  end
 
 endmodule

@@ -90,6 +90,7 @@ module solver
   } pass_t;
 
   state_t state;
+  logic   updates_open;
 
   // input buffer
 
@@ -176,6 +177,8 @@ module solver
   logic        push;
   logic        pop;
   logic [2:0]  head_slot;
+  logic        upd_active;
+  logic        upd_start;
 
   always_comb begin
     free_slot = 3'd0;
@@ -189,7 +192,6 @@ module solver
   assign upd_ready = rst_n && (!upd_apply || queue_count != 3'd4);
   assign release_slot = upd_valid && upd_ready && !upd_apply;
   assign push = upd_valid && upd_ready && upd_apply;
-  assign head_slot = queue_slot[queue_head];
 
   assert property (@(posedge clk) disable iff (!rst_n) !(upd_valid && upd_ready && !slot_busy[upd_slot]));
 
@@ -234,6 +236,15 @@ module solver
     end
   end
 
+  // the head entry's slot is kept in a register of its own for the phase store's read
+  always_ff @(posedge clk) begin
+    if (push && queue_count == 3'(pop)) begin
+      head_slot <= upd_slot;
+    end else if (pop) begin
+      head_slot <= queue_slot[queue_head + 2'd1];
+    end
+  end
+
   // phases
 
   logic [3:0]         cordic_next;
@@ -243,6 +254,7 @@ module solver
   logic signed [15:0] stage_y;
   logic signed [15:0] norm_x;
   logic signed [15:0] norm_y;
+  logic [3:0]         cordic_ahead;
   logic [S_W-1:0]     selected_sum;
   logic [1:0]         engine_load;
   logic [1:0]         engine_running;
@@ -252,11 +264,21 @@ module solver
   logic               refill;
   logic [14:0]        phase_write;
   logic [14:0]        phase_done;
-  logic [15:0]        done_padded;
 
-  assign done_padded = {1'b0, phase_done};
+  // The next sum to normalize is selected a cycle ahead, so that the wide read
+  // of the buffer ends in a register. While idle it follows the inputs, which
+  // the take copies into the buffer.
+  assign cordic_ahead = refill ? cordic_next + 4'd1 : cordic_next;
 
-  assign selected_sum = sums_padded[S_W*cordic_next +: S_W];
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      selected_sum <= sum_s[S_W-1:0];
+    end else if (refill) begin
+      selected_sum <= sums_padded[S_W*cordic_ahead +: S_W];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(state == IDLE && cordic_next != 4'd15));
 
   cordic_normalize u_normalize (
     .re (selected_sum[SUM_W-1:0]),
@@ -329,7 +351,8 @@ module solver
 
   logic [2:0]  read_slot;
   logic [3:0]  read_base;
-  logic [15:0] read_phase;
+  logic [2:0]  weight_slot;
+  logic [15:0] stored_phase;
   logic [14:0] read_weights;
 
   solver_store u_store (
@@ -342,10 +365,11 @@ module solver
     .weight_write (loaded),
     .weight_slot  (cur_slot),
     .weight_in    (buf_overrun ? 15'd0 : weight),
-    .read_slot    (read_slot),
-    .read_base    (read_base),
-    .read_phase   (read_phase),
-    .read_weights (read_weights)
+    .phase_read_slot  (read_slot),
+    .phase_read_base  (read_base),
+    .weight_read_slot (weight_slot),
+    .read_phase       (stored_phase),
+    .read_weights     (read_weights)
   );
 
   // arrival time
@@ -353,6 +377,7 @@ module solver
   logic        arrival_busy;
   logic        arrival_dividing;
   logic [3:0]  arrival_index;
+  logic [3:0]  arrival_ahead;
   logic [24:0] early_total;
   logic [24:0] late_total;
   logic [19:0] arrival;
@@ -366,8 +391,16 @@ module solver
   logic [30:0] arrival_dividend;
   logic        arrival_start;
 
-  assign early_pair = early_padded[H_W*arrival_index +: H_W];
-  assign late_pair = late_padded[H_W*arrival_index +: H_W];
+  // the half sums of the next step are selected a cycle ahead
+  assign arrival_ahead = loaded ? 4'd0 : arrival_busy && arrival_index != 4'd15 ? arrival_index + 4'd1 : arrival_index;
+
+  always_ff @(posedge clk) begin
+    if (loaded || arrival_busy) begin
+      early_pair <= early_padded[H_W*arrival_ahead +: H_W];
+      late_pair <= late_padded[H_W*arrival_ahead +: H_W];
+    end
+  end
+
   assign early_re = early_pair[20] ? -early_pair[20:0] : early_pair[20:0];
   assign early_im = early_pair[41] ? -early_pair[41:21] : early_pair[41:21];
   assign late_re = late_pair[20] ? -late_pair[20:0] : late_pair[20:0];
@@ -392,10 +425,24 @@ module solver
   pass_t       pass_next;
   logic        pass_coarse;
   logic [4:0]  pass_last;
+  logic        issue_ready;
+  logic [4:0]  next_index;
+  logic [3:0]  next_base;
+  logic [1:0]  next_sub;
 
-  assign issue_base = issue_pass == PASS_GRAM ? issue_index[4:1] : issue_index[3:0];
-  assign issue_sub = issue_pass == PASS_GRAM ? {1'b0, issue_index[0]} : issue_index[1:0];
-  assign issue_fire = issue_active && !(issue_pass == PASS_RHS && !done_padded[issue_base]);
+  assign issue_fire = issue_active && (issue_pass != PASS_RHS || issue_ready);
+
+  // A pass always starts at index 0, so the next issue's baseline is known a
+  // cycle ahead. The baseline, its element pair, its phase and its offset are
+  // read then and wait in registers.
+  assign next_index = !issue_active ? 5'd0 : issue_fire ? issue_index + 5'd1 : issue_index;
+  assign next_base = issue_pass == PASS_GRAM ? next_index[4:1] : next_index[3:0];
+  assign next_sub = issue_pass == PASS_GRAM ? {1'b0, next_index[0]} : next_index[1:0];
+
+  always_ff @(posedge clk) begin
+    issue_base <= next_base;
+    issue_sub <= next_sub;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,23 +469,23 @@ module solver
   logic signed [16:0] base_x;
   logic signed [16:0] base_y;
 
-  always_comb begin
-    case (issue_base)
-      4'd0:    {elem_a, elem_c} = {3'd0, 3'd1};
-      4'd1:    {elem_a, elem_c} = {3'd0, 3'd2};
-      4'd2:    {elem_a, elem_c} = {3'd0, 3'd3};
-      4'd3:    {elem_a, elem_c} = {3'd0, 3'd4};
-      4'd4:    {elem_a, elem_c} = {3'd0, 3'd5};
-      4'd5:    {elem_a, elem_c} = {3'd1, 3'd2};
-      4'd6:    {elem_a, elem_c} = {3'd1, 3'd3};
-      4'd7:    {elem_a, elem_c} = {3'd1, 3'd4};
-      4'd8:    {elem_a, elem_c} = {3'd1, 3'd5};
-      4'd9:    {elem_a, elem_c} = {3'd2, 3'd3};
-      4'd10:   {elem_a, elem_c} = {3'd2, 3'd4};
-      4'd11:   {elem_a, elem_c} = {3'd2, 3'd5};
-      4'd12:   {elem_a, elem_c} = {3'd3, 3'd4};
-      4'd13:   {elem_a, elem_c} = {3'd3, 3'd5};
-      default: {elem_a, elem_c} = {3'd4, 3'd5};
+  always_ff @(posedge clk) begin
+    case (next_base)
+      4'd0:    {elem_a, elem_c} <= {3'd0, 3'd1};
+      4'd1:    {elem_a, elem_c} <= {3'd0, 3'd2};
+      4'd2:    {elem_a, elem_c} <= {3'd0, 3'd3};
+      4'd3:    {elem_a, elem_c} <= {3'd0, 3'd4};
+      4'd4:    {elem_a, elem_c} <= {3'd0, 3'd5};
+      4'd5:    {elem_a, elem_c} <= {3'd1, 3'd2};
+      4'd6:    {elem_a, elem_c} <= {3'd1, 3'd3};
+      4'd7:    {elem_a, elem_c} <= {3'd1, 3'd4};
+      4'd8:    {elem_a, elem_c} <= {3'd1, 3'd5};
+      4'd9:    {elem_a, elem_c} <= {3'd2, 3'd3};
+      4'd10:   {elem_a, elem_c} <= {3'd2, 3'd4};
+      4'd11:   {elem_a, elem_c} <= {3'd2, 3'd5};
+      4'd12:   {elem_a, elem_c} <= {3'd3, 3'd4};
+      4'd13:   {elem_a, elem_c} <= {3'd3, 3'd5};
+      default: {elem_a, elem_c} <= {3'd4, 3'd5};
     endcase
   end
 
@@ -449,16 +496,62 @@ module solver
   logic [15:0]        cal [15];
   logic [255:0]       offsets_padded;
   logic [15:0]        weights_padded;
+  logic [3:0]         base_after;
+  logic [15:0]        write_padded;
+  logic [15:0]        done_next;
+  logic               read_bypass;
+  logic [15:0]        read_phase;
+  logic [15:0]        read_offset;
+  logic [15:0]        issue_phase;
+  logic [15:0]        issue_offset;
   logic signed [15:0] psi;
   logic               issue_weight;
   logic               issue_select;
 
   assign offsets_padded = {16'd0, cal_offset};
   assign weights_padded = {1'b0, read_weights};
+  assign write_padded = {1'b0, phase_write};
+  assign done_next = {1'b0, phase_done | phase_write};
 
-  assign read_slot = issue_pass == PASS_UPDATE ? head_slot : cur_slot;
-  assign read_base = issue_base;
-  assign psi = read_phase - offsets_padded[16*issue_base +: 16];
+  // Passes that read phases or offsets step one baseline an issue, so the
+  // read takes the baseline after issue_base from a register, with no adder.
+  assign read_base = !issue_active ? 4'd0 : issue_fire ? base_after : issue_base;
+
+  always_ff @(posedge clk) begin
+    base_after <= read_base + 4'd1;
+  end
+
+  // Updates only run in IDLE, FRONT and OUTPUT, which updates_open marks, and
+  // no other pass reads phases there. Updates read the head slot of the queue.
+  assign read_slot = updates_open ? head_slot : cur_slot;
+
+  // a phase or an AHB offset written in this cycle is taken from the write
+  assign read_bypass = write_padded[read_base] && read_slot == cur_slot;
+  assign read_phase = read_bypass ? engine_phase[read_base[0]] : stored_phase;
+  assign read_offset = cal_wr_valid && cal_wr_index == read_base ? cal_wr_data : offsets_padded[16*read_base +: 16];
+
+  // the phase of the next issue is in the store
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_ready <= 1'b0;
+    end else begin
+      issue_ready <= done_next[read_base];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_phase <= read_phase;
+    issue_offset <= read_offset;
+  end
+
+  assign psi = issue_phase - issue_offset;
+
+  // The read misses the offset writes of updates, which is safe because no
+  // pass reads an offset while updates run.
+  assert property (@(posedge clk) disable iff (!rst_n) updates_open == (state == IDLE || state == FRONT || state == OUTPUT));
+  assert property (@(posedge clk) disable iff (!rst_n) !(upd_active && !updates_open));
+
+  assign weight_slot = issue_pass == PASS_UPDATE ? head_slot : cur_slot;
   assign issue_weight = weights_padded[issue_base];
 
   always_comb begin
@@ -573,6 +666,7 @@ module solver
   logic [15:0] tag2_phase;
   logic [15:0] tag3_phase;
   logic [15:0] tag4_difference;
+  logic [15:0] tag4_offset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -597,7 +691,7 @@ module solver
     tag1_base <= issue_base;
     tag1_sub <= issue_sub;
     tag1_select <= issue_select;
-    tag1_phase <= issue_pass == PASS_UPDATE ? read_phase : psi;
+    tag1_phase <= issue_pass == PASS_UPDATE ? issue_phase : psi;
     tag2_pass <= tag1_pass;
     tag2_base <= tag1_base;
     tag2_sub <= tag1_sub;
@@ -703,6 +797,7 @@ module solver
     tag4_base <= tag3_base;
     tag4_select <= tag3_select;
     tag4_difference <= tag3_phase - update_sum[24:9];
+    tag4_offset <= cal_wr_valid && cal_wr_index == tag3_base ? cal_wr_data : offsets_padded[16*tag3_base +: 16];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -715,15 +810,15 @@ module solver
 
   // calibration offsets
 
-  logic               upd_active;
-  logic               upd_start;
   logic signed [15:0] residual;
   logic signed [15:0] correction;
   logic [15:0]        cal_next;
 
-  assign residual = tag4_difference - offsets_padded[16*tag4_base +: 16];
+  // The offset is read a cycle ahead, with an AHB write of that cycle. The
+  // update's own write in that cycle is always to the baseline before.
+  assign residual = tag4_difference - tag4_offset;
   assign correction = residual >>> cfg_cal_gain;
-  assign cal_next = offsets_padded[16*tag4_base +: 16] + correction;
+  assign cal_next = tag4_offset + correction;
   assign ev_cal_update = tag4_valid && tag4_base == 4'd14;
   assign pop = ev_cal_update;
 
@@ -961,6 +1056,7 @@ module solver
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      updates_open <= 1'b1;
       norm_step <= '0;
       buffer_full <= 1'b0;
       system_done <= 1'b0;
@@ -989,6 +1085,7 @@ module solver
         FRONT: begin
           if (pass_start && pass_next == PASS_GRAM) begin
             state <= GRAM_COARSE;
+            updates_open <= 1'b0;
           end
         end
         GRAM_COARSE, GRAM_REST, RHS_COARSE, TURNS: begin
@@ -1013,6 +1110,7 @@ module solver
           if (!norm_fits) begin
             result_unsolved <= 1'b1;
             state <= OUTPUT;
+            updates_open <= 1'b1;
           end else if (norm_step == 3'd1) begin
             state <= state == NORM_RHS_COARSE ? SOLVE_COARSE : SOLVE_FINE;
           end
@@ -1025,6 +1123,7 @@ module solver
         RHS_REST: begin
           if (!issue_active && pipe_empty && system_done && !divide_wait) begin
             state <= result_unsolved ? OUTPUT : PREDICT;
+            updates_open <= result_unsolved;
           end
         end
         PREDICT: begin
@@ -1035,6 +1134,7 @@ module solver
         SOLVE_FINE: begin
           if (!issue_active && system_done && !divide_wait) begin
             state <= OUTPUT;
+            updates_open <= 1'b1;
           end
         end
         OUTPUT: begin
@@ -1045,6 +1145,7 @@ module solver
         end
         default: begin
           state <= IDLE;
+          updates_open <= 1'b1;
         end
       endcase
     end

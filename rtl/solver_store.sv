@@ -9,14 +9,15 @@ module solver_store (
   input  logic        weight_write,
   input  logic [2:0]  weight_slot,
   input  logic [14:0] weight_in,
-  input  logic [2:0]  read_slot,
-  input  logic [3:0]  read_base,
+  input  logic [2:0]  phase_read_slot,
+  input  logic [3:0]  phase_read_base,
+  input  logic [2:0]  weight_read_slot,
   output logic [15:0] read_phase,
   output logic [14:0] read_weights
 );
 
-  logic [8*15*16-1:0] phases;
-  logic [8*15-1:0]    weights;
+  logic [15:0] phases [8][15];
+  logic [14:0] weights [8];
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
 
@@ -36,7 +37,7 @@ module solver_store (
       weight_reg <= weight_in;
     end
 
-    assign weights[15*s +: 15] = weight_reg;
+    assign weights[s] = weight_reg;
 
     // phases, even baselines from the first CORDIC engine and odd from the second
     for (genvar b = 0; b < 15; b++) begin : g_base
@@ -55,16 +56,21 @@ module solver_store (
         phase_reg <= (b % 2 == 0) ? phase_even : phase_odd;
       end
 
-      assign phases[16*(15*s+b) +: 16] = phase_reg;
+      assign phases[s][b] = phase_reg;
     end
   end
 
-  // read port
-  // a sixteenth baseline would read past the last slot, so it reads zero
-  logic [8*15*16+15:0] phases_padded;
+  // read ports
+  // The slot is selected first and the baseline last, because the baseline
+  // comes later in the cycle. A sixteenth baseline reads zero.
+  logic [15:0] slot_phases [16];
 
-  assign phases_padded = {16'd0, phases};
-  assign read_phase = read_base == 4'd15 ? '0 : phases_padded[16*(15*read_slot+read_base) +: 16];
-  assign read_weights = weights[15*read_slot +: 15];
+  for (genvar b = 0; b < 15; b++) begin : g_read
+    assign slot_phases[b] = phases[phase_read_slot][b];
+  end
+
+  assign slot_phases[15] = '0;
+  assign read_phase = slot_phases[phase_read_base];
+  assign read_weights = weights[weight_read_slot];
 
 endmodule

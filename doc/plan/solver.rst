@@ -294,6 +294,15 @@ reply with at most one queued update takes 239 cycles from ``rep_taken`` to
 case measured over every unit run. Three owed updates make it 244 and four
 make it up to 270. An overrun reply takes 3 cycles.
 
+Each multiplier pass reads the phase, the offset and the element pair of a
+baseline a cycle before it issues that baseline, into registers, and the sum
+for the CORDIC and the arrival half sums are selected a cycle ahead in the
+same way. A phase or an offset that is written in that cycle is taken from
+the write, so the read returns what a read in the issue cycle would and costs
+no cycle. The wide reads of the phase store and of the input buffer thus end
+in registers of their own, and the subtraction of the offset and the choice
+of the multiplier operands follow in the next cycle.
+
 Offsets are read from the coarse right-hand side pass to the end of the
 prediction pass. No update is applied in that window, and an AHB write
 during it changes the phases of that one reply part way through.
@@ -307,8 +316,10 @@ Size
 ^^^^
 
 Synthesized alone at the slow corner with a 6.25 ns clock and 0.69 ns of
-uncertainty, the solver has 25,500 cells (0.48 mm^2), of which 6,100 are
+uncertainty, the solver has 26,000 cells (0.50 mm^2), of which 6,300 are
 flip-flops, and meets the clock by the synthesis estimate of the layout.
+Synthesized with 1.04 ns of uncertainty, which keeps 0.35 ns more on every
+path for the wires of the whole block, it still meets, at 26,200 cells.
 Most of it is storage that the interfaces fix. The split below comes from a
 run that keeps the modules apart, and the input buffer's share is an
 estimate.
@@ -316,12 +327,12 @@ estimate.
 =======================================  ======  ================================
 Part                                     Cells   Of which
 =======================================  ======  ================================
-phase store (8 slots)                    4,250   2,040 flip-flops, 128 clock gates
-input buffer and its selects             3,500   2,200 flip-flops
-two multipliers                          2,800
-two CORDIC engines and the scaling       2,500
-two dividers                             1,400
-offsets, queue, passes, accumulators,    11,100
+phase store (8 slots)                    4,300   2,040 flip-flops, 128 clock gates
+input buffer and its selects             3,650   2,340 flip-flops
+two multipliers                          2,850
+two CORDIC engines and the scaling       2,550
+two dividers                             1,350
+offsets, queue, passes, accumulators,    11,300
 normalization, sequence
 =======================================  ======  ================================
 
