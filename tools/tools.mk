@@ -1,0 +1,6 @@
+# Commands of the synthesis, layout and equivalence tools. The Makefile and
+# the flow scripts name none of them.
+
+SYNTHESIS = gatesyn --run-record $(LOGS)/synth.record.json tools/synth.tcl
+LAYOUT = laypnr -exit -threads $(THREADS)
+EQUIVALENCE = tools/equiv.sh
