@@ -1,0 +1,84 @@
+#!/usr/bin/env bash
+# Runs each of the project's own checks once on a deliberately bad input.
+# Passes only when every check fails there, and for the fault put in.
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+export RESULTS=${RESULTS:-build/aoa/results}
+export KIT=${KIT:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
+work=build/checks/selftest
+export REPORTS=$work/reports
+
+rm -rf "$work"
+mkdir -p "$REPORTS"
+
+passed=0
+failed=0
+
+# expect NAME PATTERN COMMAND...: the command must exit non-zero and its
+# output must name the fault (PATTERN, an extended regular expression).
+expect() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  local log=$work/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ]; then
+    echo "FAIL $name: passed on its bad input"
+    failed=$((failed + 1))
+  elif ! grep -Eq "$pattern" "$log"; then
+    echo "FAIL $name: exit status $status, but the output does not show the fault ($pattern)"
+    tail -5 "$log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  else
+    echo "PASS $name: failed as it should, $(grep -E "$pattern" "$log" | head -1)"
+    passed=$((passed + 1))
+  fi
+}
+
+# Four-state check on a copy of the RTL whose report queue keeps its valid
+# bits through reset.
+mkdir -p "$work/rtl_copy"
+cp -r rtl design.json "$work/rtl_copy/"
+python3 - "$work/rtl_copy/rtl/report_queue.sv" <<'EOF'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+text, count = re.subn(r"(if \(!rst_n\) begin\s*entry_valid <= )'0;", r"\1entry_valid;", text)
+if count != 1:
+    sys.exit(f"the reset of entry_valid is not found in {path}")
+open(path, "w").write(text)
+EOF
+if [ $? -eq 0 ]; then
+  expect xcheck "^unknown rpt_valid" env XCHECK_WORK="$work/xcheck" scripts/xcheck.sh "$work/rtl_copy"
+else
+  echo "FAIL xcheck: the bad RTL could not be made"
+  failed=$((failed + 1))
+fi
+
+# Scan shift on a copy of the netlist in which chain 5 is cut in the middle.
+netlist=$(tests/scan/netlist.sh "$RESULTS" "$work/netlist")
+if [ -n "$netlist" ] && python3 tests/scan/chains.py "$netlist" --cut 5 --output "$work/cut.v" > "$work/cut.log" 2>&1; then
+  expect scan_shift "^chain 5: [1-9][0-9]* mismatches" env SCAN_WORK="$work/scan_shift" scripts/scan_shift.sh "$work/cut.v"
+else
+  cat "$work/cut.log" 2>/dev/null
+  echo "FAIL scan_shift: no netlist to cut"
+  failed=$((failed + 1))
+fi
+
+# Clock checks on the placed database, which has no clock tree yet.
+if [ -f "$RESULTS/placed.odb" ]; then
+  expect clock_report "^FAIL leaf core_clk has a fanout of [0-9]+, over 8" \
+    env CHECK_DB="$RESULTS/placed.odb" tools/layout_run.sh scripts/clock_report.tcl
+else
+  echo "FAIL clock_report: $RESULTS/placed.odb is missing"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+if [ $failed -ne 0 ]; then
+  echo "SELFTEST FAIL"
+  exit 1
+fi
+echo "SELFTEST PASS: every check fails on its bad input"
