@@ -4,3 +4,6 @@
 SYNTHESIS = gatesyn --run-record $(LOGS)/synth.record.json tools/synth.tcl
 LAYOUT = laypnr -exit -threads $(THREADS)
 EQUIVALENCE = tools/equiv.sh
+
+# own checks that run a Tcl script in the layout tool
+CHECK = tools/layout_run.sh
