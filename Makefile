@@ -17,7 +17,8 @@ SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/load.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan grid place route gds placed-def early equiv equiv-routed \
-        check-floorplan picture power-sources signoff clean FORCE
+        check-floorplan picture power-sources signoff clean FORCE \
+        xcheck scan-shift clock-report selftest ci
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -134,6 +135,26 @@ power-sources: $(RESULTS)/grid.odb
 
 signoff: $(RESULTS)/final.gds
 	signoff run signoff/aoa.toml
+	scripts/xcheck.sh
+	scripts/scan_shift.sh $(RESULTS)/final.v
+	$(CHECK) scripts/clock_report.tcl
+
+# own checks
+xcheck:
+	scripts/xcheck.sh
+
+scan-shift: $(RESULTS)/final.v
+	scripts/scan_shift.sh $(RESULTS)/final.v
+
+clock-report: $(RESULTS)/cts.odb
+	$(CHECK) scripts/clock_report.tcl
+
+selftest: $(RESULTS)/final.v
+	scripts/selftest.sh
+
+# every landing
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(OUT)

@@ -8,6 +8,12 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
+# opens, dead ends and rings in the signal wiring
+set wiring_faults [check_wiring]
+set report [open $reports/final_wiring.txt w]
+puts $report "wiring faults $wiring_faults"
+close $report
+
 write_db $results/final.odb
 write_def $results/final.def
 write_verilog -remove_cells {sg13g2_fill_*} $results/final.v

@@ -76,6 +76,16 @@ else
   failed=$((failed + 1))
 fi
 
+# Routed-layout check on copies of the reports with wiring faults and a
+# negative setup slack that no pending row lists.
+bad_reports="$work/routed_reports"
+mkdir -p "$bad_reports"
+: > "$bad_reports/route_drc.rpt"
+: > "$bad_reports/route_antennas.rpt"
+echo "wiring faults 3" > "$bad_reports/final_wiring.txt"
+printf 'worst slack max -0.12\ntns max -0.50\nworst slack min 0.05\ntns min 0.00\n' > "$bad_reports/final_slack.txt"
+expect check_routed "^routed: 3 wiring faults" scripts/check_routed.sh "$bad_reports" /dev/null
+
 echo "$passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
   echo "SELFTEST FAIL"
