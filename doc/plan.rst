@@ -20,13 +20,13 @@ block works inside, and is the reference for the bit-true model in
 Clocks, modes and resets
 ------------------------
 
-=============  =================  ================  ==================  ==============================
-Clock          Period (func)      Period (shift)    Uncertainty setup   Domain
-=============  =================  ================  ==================  ==============================
-``core_clk``   6.25 ns (160 MHz)  50 ns             0.19 ns             capture, rings, datapath,
-                                                                        registers, crossing bus
-``fabric_clk`` 12.5 ns (80 MHz)   50 ns             0.375 ns            AHB-Lite front end, interrupt
-=============  =================  ================  ==================  ==============================
+==============  =================  ================  ==================  ==================================
+Clock           Period (func)      Period (shift)    Uncertainty setup   Domain
+==============  =================  ================  ==================  ==================================
+``core_clk``    6.25 ns (160 MHz)  50 ns             0.19 ns             capture, rings, datapath,
+                                                                         registers, crossing bus
+``fabric_clk``  12.5 ns (80 MHz)   50 ns             0.375 ns            AHB-Lite front end, interrupt
+==============  =================  ================  ==================  ==================================
 
 Hold uncertainty is 0.05 ns on both. The two clocks are asynchronous. The
 only crossings are the AHB bridge request and acknowledge with their bundled
@@ -61,7 +61,104 @@ correlators. A pulse takes ``C = ceil(8 / LANES)`` cycles, so 4 at two lanes.
 The correlator reads one pulse every C cycles, and a reply costs about
 ``116 C + 25`` cycles when long (``60 C + 25`` when short). The queue
 calculation that fixes ``LANES = 2`` is kept in ``model/queue.py`` and is
-summarized in the section on the descriptor queue below.
+summarized in the section on the descriptor queue below. At one lane, 8.6%
+of long replies at 150,000 per second would wait longer than the ring keeps
+them. At two lanes the correlator is 46% busy and none do.
+
+Size
+----
+
+The first synthesis of the whole block, before scan, gives 123,661 cells
+with 23,418 registers and 3.79 mm2 of area, of which 1.68 mm2 are the 18
+macros. The plan's figure of about 122,000 cells is therefore kept, with the
+units distributed as below. The figures per unit come from synthesizing each
+unit alone at 6.25 ns, so they are estimates that do not add up exactly to
+the block's count.
+
+=====================  =========  ===============  ====================================
+Unit                   Instances  Cells each       Note
+=====================  =========  ===============  ====================================
+``capture``            1          620
+``element_ring``       6          1,060            without its three macros
+``pulse_sequencer``    1          2,600            descriptor queue included
+``pair_correlator``    15         3,070
+``screen_engine``      4          6,060 to 6,220   two complex products and a t Re X
+                                                   product per engine
+``solver``             1          26,000           input buffer and eight phase slots
+                                                   are about 7,500
+``validator``          1          11,280           geometry engine included
+``report_queue``       1          1,060
+``regs``               1          2,620
+``ahb_bridge``         1          580
+``xbus_pipe``          1          530
+=====================  =========  ===============  ====================================
+
+The solver and the screening engines are larger than planned (10,500 and
+4,000). The solver keeps each reply's phases until it is validated, so that
+every tightly validated reply updates the calibration, and it copies all
+running sums at once so that the next reply can start. The pair correlators
+are smaller than planned, so the total stays near the plan.
+
+Floorplan
+---------
+
+The core is 3364.80 by 2245.32 um (ratio 1.50) inside a die of 3384.96 by
+2268.00 um, with the long edges north and south. It holds the standard cells
+of the first synthesis with scan flops (2.44 mm2) and the 18 macros
+(1.68 mm2) at 55% utilization: (2.44 + 1.68) / 0.55 = 7.49 mm2, rounded up
+to whole rows and sites (7.55 mm2). The outline is set in one place
+(``flow/settings.tcl``) and is frozen at RTL freeze.
+
+The macros stand in two banks against the west (elements 0 to 2) and east
+(elements 3 to 5) core edges, each 30 um in from its edge so that a corridor
+free of cells carries the north to south wires to the upper channels. A
+bank holds nine macros from north to south, the three words of each element
+in turn. A macro in R0 has its pins on its bottom edge and one in MX on its
+top edge, so an R0 macro above an MX macro faces one channel, and the ninth
+macro faces the channel below the bank. With 110 um channels and 5 um between
+back-to-back macros a bank is 9 x 118.78 + 4 x 110 + 4 x 5.04 = 1,529 um tall,
+plus the bottom channel. The channels hold the DOUT registers, the write
+data registers, the hold delay cells and the tie cells. Channels of 80 um
+overflowed global routing by about 14,000 tracks at their mouths, and 110 um
+brought that to 173 tracks over the adjusted capacity, all on edges that
+still had free tracks.
+
+Pins follow the interfaces: samples and the test pins on the west edge below
+the bank, descriptors, positions and ``xbus_in`` on the north edge, reports
+and ``xbus_out`` on the south edge, ``core_clk`` and ``core_rst_n`` at the
+south centre, and the AHB-Lite group, ``irq``, ``fabric_clk`` and
+``fabric_rst_n`` on the east edge below the bank. Bit i of ``xbus_in`` and
+``xbus_out`` share one x in the centre third, and a band of 40 um around each
+edge keeps the two crossing-bus stages beside their pins. Signals route on
+Metal2 to Metal5, the grid uses Metal5 and TopMetal1, and TopMetal2 belongs to
+the chip.
+
+Power grid
+----------
+
+Metal1 rails run along every row. TopMetal1 straps, 4 um wide every 100.8 um,
+run north to south and are the block's supply pins. Over each macro, Metal5
+straps 2 um wide every 12 um run east to west and cross the macro's Metal4
+supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The rails reach TopMetal1
+through via stacks at every strap, so the core needs no Metal5 straps of its
+own and leaves Metal5 to the signals. Sign-off feeds the grid at the
+crossings of our TopMetal1 straps with the chip's TopMetal2 straps, taken as
+10 um wide every 100 um (1,508 points). The static drop must stay within 3%
+of the supply on each rail.
+
+Clock tree
+----------
+
+``core_clk`` reaches about 23,400 registers and the 18 macro clock pins. Its
+leaves hold at most 6 sinks everywhere, inside IHP's fanout limit of 8, so
+that the late changes find free sink slots in the sequencer, screening,
+solver and register regions (about 1,000 free slots there, against 60 new
+flops for the first late change and 10 for the second). The macro clock pins
+hang on their own branch, which arrives about 1.0 ns before the register
+leaves at the slow corner and 0.45 ns at the fast one. This gives the macro
+read a shorter path to its DOUT register at no cost, and covers most of the
+macro input hold (up to 1.05 ns at slow). Hold repair adds delay cells where
+it does not. ``fabric_clk`` drives the 88 flops of the AHB front end.
 
 Data flow
 ---------
