@@ -18,7 +18,7 @@ COMMON := flow/load.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan grid place route gds placed-def early equiv equiv-routed \
         check-floorplan picture power-sources signoff clean FORCE \
-        xcheck scan-shift clock-report selftest ci
+        xcheck scan-shift clock-report selftest ci views
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -113,6 +113,21 @@ placed-def: $(RESULTS)/placed.def
 route: $(RESULTS)/detailed_route.odb
 gds: $(RESULTS)/final.gds
 
+# hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC
+VIEWS := $(OUT)/views
+$(STAMPS)/views: $(RESULTS)/final.odb flow/views.tcl $(SDC) FORCE
+	$(stamp)
+$(VIEWS)/aoa.lef: $(STAMPS)/views $(RESULTS)/final.gds
+	@mkdir -p $(VIEWS)
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/final.gds $(VIEWS)/aoa.gds
+	cp $(RESULTS)/final.v $(VIEWS)/aoa.v
+	cp constraints/func.sdc constraints/shift.sdc constraints/aoa.sdc $(VIEWS)/
+	python3 scripts/pin_order.py $(RESULTS)/final.def $(VIEWS)/aoa_pins.txt
+views: $(VIEWS)/aoa.lef
+
 # checks
 early: $(RESULTS)/placed.def
 	signoff run signoff/aoa.toml --early $(RESULTS)/placed.def
@@ -133,7 +148,7 @@ picture: $(RESULTS)/placed.def
 power-sources: $(RESULTS)/grid.odb
 	$(LAYOUT) scripts/power_sources.tcl
 
-signoff: $(RESULTS)/final.gds
+signoff: $(RESULTS)/final.gds views
 	signoff run signoff/aoa.toml
 	scripts/xcheck.sh
 	scripts/scan_shift.sh $(RESULTS)/final.v

@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run of the layout flow that decided something, newest last. Slack is
+sign-off's on extracted wires at the slow corner (setup) and the worst corner
+(hold) where a sign-off timing run was made, else the flow's own. Overflow is
+global routing's tracks over the adjusted capacity (no edge was short of
+tracks in any run listed). Area is the standard-cell and macro area over the
+core.
+
+==============================  ==============  ========  =========  ========  ========  ======  ========================
+Run                             Stage reached   WNS (ns)  TNS (ns)   Hold      Overflow  DRC     Area
+==============================  ==============  ========  =========  ========  ========  ======  ========================
+channels-80um                   global route    \         \          \         ~14,000   \       \
+first-routed-signoff            GDS             -0.671    -24.98     +0.064    173       0       4.44 mm2, 59%
+reset-tree-and-repair-margin    GDS             +0.348    0          +0.044    173       0       4.47 mm2, 59%
+cap-margin-40                   GDS             \         \          \         \         0       \
+macro-lead-step                 clock tree      \         \          \         \         \       \
+==============================  ==============  ========  =========  ========  ========  ======  ========================
+
+The records below give cause and fix. Runs before the commit that added the
+flow (``Constraints by mode and the layout flow to GDS``) were made on the
+working tree just before it, and their databases are not kept.
+
+.. include:: channels-80um.rst
+.. include:: first-routed-signoff.rst
+.. include:: cap-margin-40.rst
+.. include:: macro-lead-step.rst
