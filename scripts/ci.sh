@@ -29,7 +29,7 @@ check() {
 
 # A sign-off run passes when its verdict is PASS, OPEN or PARTIAL.
 verdict() {
-  "$@" 2>&1 | tee /dev/stderr | tail -1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+  "$@" 2>&1 | tee /dev/stderr | grep -E '^SIGNOFF ' | tail -1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 # test cases are those the generator writes

@@ -30,6 +30,11 @@ what = "unread_input"
 names = ["dsc_reserved"]
 reason = "the descriptor's reserved field is read only from the first late change on"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] decides a transfer"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -63,11 +68,6 @@ reason = "interrupt level from the core registers"
 scheme = "synchroniser"
 from = ["u_core_reset.stage2"]
 reason = "core reset level, seen by the fabric side"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["fabric_rst_n"]
-reason = "fabric reset level, seen by the core side"
 
 # bundled data, sampled only once the handshake level has passed its synchronizer
 [[crossing]]

@@ -1,0 +1,89 @@
+Angle-of-arrival validator: integration notes
+=============================================
+
+The block is one hard macro, ``aoa``, for the payload chip's top. This page
+gives what the chip team needs to place, power, clock and time it. The ports
+and their behaviour are in the interface document (Angle-of-arrival
+validator: interface).
+
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout into
+``build/aoa/views/``. Nothing of it is committed.
+
+==========================  ===============================================
+File                        Content
+==========================  ===============================================
+``aoa.gds``                 layout, with the kit's cells and macros merged
+``aoa.lef``                 abstract with pins and obstructions
+``aoa_slow.lib``            timing model at 1.08 V, 125 C
+``aoa_typ.lib``             timing model at 1.20 V, 25 C
+``aoa_fast.lib``            timing model at 1.32 V, -40 C
+``aoa_CORNER.spef``         extracted parasitics per corner
+``aoa.v``                   routed netlist with scan chains, fill removed
+``func.sdc``, ``shift.sdc`` constraints per mode (both source ``aoa.sdc``)
+``aoa_pins.txt``            outline and pin order per edge
+==========================  ===============================================
+
+Each timing model is written in a session of its own with only that corner
+loaded, so that the fast model does not carry the slow clock-to-output.
+Path exceptions with ``-through`` or ``-to`` are not carried into the models,
+so a model can be tighter than the block.
+
+Outline and pins
+----------------
+
+The die is 3384.96 by 2268.00 um and the core 3364.80 by 2245.32 um. The
+long edges face north and south. Signal pins sit on Metal4 on the north and
+south edges (1.92 um pitch) and on Metal3 on the west and east edges
+(2.52 um pitch).
+
+=======  =====  ==================================================================
+Edge     Pins   Interfaces
+=======  =====  ==================================================================
+north    502    descriptors and claimed positions, ``xbus_in`` in the centre third
+south    332    reports, ``xbus_out`` under ``xbus_in``, ``core_clk`` and
+                ``core_rst_n`` at the centre
+west     131    samples and the test pins, below the macro bank
+east     89     AHB-Lite, ``irq``, ``fabric_clk`` and ``fabric_rst_n``, below the
+                macro bank
+=======  =====  ==================================================================
+
+Bit i of ``xbus_in`` and bit i of ``xbus_out`` share one x, so the chip can
+run the crossing bus straight through the block.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS``. Its pins are the TopMetal1
+straps, 4 um wide every 100.8 um, running north to south over the whole core.
+TopMetal2 is left free for the chip. The block was signed off with the
+chip's TopMetal2 straps taken as 10 um wide every 100 um and the feed at
+every crossing with our straps. A chip grid with wider spacing will raise
+the block's drop, and the two drops add: the chip must keep its own share
+of the 3% limit.
+
+Clocks and resets
+-----------------
+
+``core_clk`` enters at the south centre. Its insertion delay inside the
+block is about 2.5 ns at the slow corner and 1.2 ns at the fast one, and the
+macro clocks run about 1.0 ns (slow) and 0.45 ns (fast) ahead of the register
+leaves by design. ``fabric_clk`` has about 0.4 ns (slow) of insertion delay.
+Port budgets are counted from the mean clock arrival at the registers, so the
+chip should balance its own clock to that mean.
+
+``core_rst_n`` may be asserted and released at any time. ``fabric_rst_n``
+must be released synchronously to ``fabric_clk``, as the AHB-Lite bus reset
+is. Each reset must stay low for at least 200 ns.
+
+Test
+----
+
+In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at
+up to 20 MHz. There are 16 chains: chain 0 holds the 88 ``fabric_clk`` flops,
+and chains 1 to 15 hold the ``core_clk`` flops, 1,539 or 1,540 each. The
+order of each chain is in the routed netlist. The clock gates are open while
+``scan_en`` is high. ``test_mode`` bypasses the core reset synchronizer, so
+the tester holds the core reset.
