@@ -12,19 +12,19 @@ Hand-off views
 ``make views`` builds every view from a clean checkout into
 ``build/aoa/views/``. Nothing of it is committed.
 
-==========================  ===============================================
-File                        Content
-==========================  ===============================================
-``aoa.gds``                 layout, with the kit's cells and macros merged
-``aoa.lef``                 abstract with pins and obstructions
-``aoa_slow.lib``            timing model at 1.08 V, 125 C
-``aoa_typ.lib``             timing model at 1.20 V, 25 C
-``aoa_fast.lib``            timing model at 1.32 V, -40 C
-``aoa_CORNER.spef``         extracted parasitics per corner
-``aoa.v``                   routed netlist with scan chains, fill removed
+=============================  ===============================================
+File                           Content
+=============================  ===============================================
+``aoa.gds``                    layout, with the kit's cells and macros merged
+``aoa.lef``                    abstract with pins and obstructions
+``aoa_slow.lib``               timing model at 1.08 V, 125 C
+``aoa_typ.lib``                timing model at 1.20 V, 25 C
+``aoa_fast.lib``               timing model at 1.32 V, -40 C
+``aoa_CORNER.spef``            extracted parasitics per corner
+``aoa.v``                      routed netlist with scan chains, fill removed
 ``func.sdc``, ``shift.sdc`` constraints per mode (both source ``aoa.sdc``)
-``aoa_pins.txt``            outline and pin order per edge
-==========================  ===============================================
+``aoa_pins.txt``               outline and pin order per edge
+=============================  ===============================================
 
 Each timing model is written in a session of its own with only that corner
 loaded, so that the fast model does not carry the slow clock-to-output.
