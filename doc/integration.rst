@@ -22,7 +22,7 @@ File                           Content
 ``aoa_fast.lib``               timing model at 1.32 V, -40 C
 ``aoa_CORNER.spef``            extracted parasitics per corner
 ``aoa.v``                      routed netlist with scan chains, fill removed
-``func.sdc``, ``shift.sdc`` constraints per mode (both source ``aoa.sdc``)
+``func.sdc``, ``shift.sdc``     constraints per mode (both source ``aoa.sdc``)
 ``aoa_pins.txt``               outline and pin order per edge
 =============================  ===============================================
 
