@@ -16,6 +16,7 @@ first-routed-signoff            GDS             -0.671    -24.98     +0.064    1
 reset-tree-and-repair-margin    GDS             +0.348    0          +0.044    173       0       4.47 mm2, 59%
 cap-margin-40                   GDS             \         \          \         \         0       \
 macro-lead-step                 clock tree      \         \          \         \         \       \
+signoff-4fbee31                 GDS             met       0          met       173       0       4.47 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
 The records below give cause and fix. Runs before the commit that added the
@@ -26,3 +27,4 @@ working tree just before it, and their databases are not kept.
 .. include:: first-routed-signoff.rst
 .. include:: cap-margin-40.rst
 .. include:: macro-lead-step.rst
+.. include:: signoff-4fbee31.rst
