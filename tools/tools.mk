@@ -4,6 +4,7 @@
 SYNTHESIS = gatesyn --run-record $(LOGS)/synth.record.json tools/synth.tcl
 LAYOUT = laypnr -exit -threads $(THREADS)
 EQUIVALENCE = tools/equiv.sh
+EQUIVALENCE_GATES = tools/equiv_gates.sh
 
 # own checks that run a Tcl script in the layout tool
 CHECK = tools/layout_run.sh
