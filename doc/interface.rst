@@ -158,7 +158,10 @@ tables, the report queue and every register. Descriptors, positions and
 reports in flight are lost. While the core is in reset ``dsc_ready``,
 ``pos_ready`` and ``rpt_valid`` are low, and every AHB transfer ends with
 ERROR; a transfer that was waiting when the core reset began also ends with
-ERROR. The first sample strobed after the release is sample 0 again.
+ERROR. The core leaves reset at the third ``core_clk`` rising edge after
+``core_rst_n`` rises (two synchronizer stages and one stage that carries the
+release to each unit); the ready and valid outputs are low until then. The
+first sample strobed after the release is sample 0 again.
 
 A fabric reset alone clears only the AHB front end. The core keeps
 processing and no report is lost. A write that had already crossed to the

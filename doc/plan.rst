@@ -35,7 +35,18 @@ core reset-status level. In functional mode ``test_mode`` and ``scan_en`` are
 low. In shift mode both are high and both clocks run at 20 MHz.
 
 ``core_rst_n`` asserts asynchronously and is released through a two-stage
-``reset_sync`` in the core domain, which ``test_mode`` bypasses.
+``reset_sync`` in the core domain, which ``test_mode`` bypasses. The second
+stage resets only the bridge's core side and is the level that the fabric
+side sees. Every other unit (the register block, capture, the sequencer, the
+report queue, the solver, the validator, and each ring, pair and screening
+engine) takes a registered copy of the second stage, 30 copies in all, which
+assert with ``core_rst_n`` and all release one cycle after the second stage.
+Each copy drives only its own unit's reset pins. With a single release net
+the placed design's recovery paths ran through a chain of 36 buffers across
+the die and missed the clock by 0.64 ns at the slow corner; with the copies
+they are local. The bridge's core side takes no request before the fabric
+side has seen the release through its ``sync_2ff``, at least two
+``fabric_clk`` cycles later, so the register block is out of reset by then.
 ``fabric_rst_n`` is the AHB-Lite bus reset. The system releases it
 synchronously to ``fabric_clk``, so the AHB front end takes it directly.
 The fabric side sees the core's reset as a level through a ``sync_2ff``. The

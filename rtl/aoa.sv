@@ -66,13 +66,33 @@ module aoa
   assign scan_out = '0;
 
   // core reset
-  logic core_rst_sync_n;
+  // The second stage resets the register bridge's core side and is the level
+  // that the fabric side sees. Every other unit takes a copy of its own,
+  // released one cycle later: the register block, capture, the sequencer,
+  // the report queue, the solver and the validator, then one for each ring,
+  // pair and screening engine.
+  localparam int RST_REGS = 0;
+  localparam int RST_CAPTURE = 1;
+  localparam int RST_SEQUENCER = 2;
+  localparam int RST_REPORT = 3;
+  localparam int RST_SOLVER = 4;
+  localparam int RST_VALIDATOR = 5;
+  localparam int RST_RING = 6;
+  localparam int RST_PAIR = RST_RING + NUM_ELEM;
+  localparam int RST_SCREEN = RST_PAIR + NUM_BASE;
+  localparam int RST_COPIES = RST_SCREEN + NUM_ENGINE;
 
-  reset_sync u_core_reset (
+  logic                  core_rst_sync_n;
+  logic [RST_COPIES-1:0] core_rst_copy_n;
+
+  reset_sync #(
+    .COPIES (RST_COPIES)
+  ) u_core_reset (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_sync_n)
+    .rst_sync_n (core_rst_sync_n),
+    .rst_copy_n (core_rst_copy_n)
   );
 
   // register interface and configuration
@@ -135,7 +155,7 @@ module aoa
 
   regs u_regs (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_copy_n[RST_REGS]),
     .scan_en          (scan_en),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
@@ -177,7 +197,7 @@ module aoa
 
   capture u_capture (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (core_rst_copy_n[RST_CAPTURE]),
     .scan_en      (scan_en),
     .smp_valid    (smp_valid),
     .smp_data     (smp_data),
@@ -210,7 +230,7 @@ module aoa
 
   pulse_sequencer u_pulse_sequencer (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_copy_n[RST_SEQUENCER]),
     .scan_en          (scan_en),
     .strobe           (strobe),
     .sample_count     (sample_count),
@@ -247,7 +267,7 @@ module aoa
   for (genvar e = 0; e < NUM_ELEM; e++) begin : g_ring
     element_ring u_ring (
       .clk        (core_clk),
-      .rst_n      (core_rst_sync_n),
+      .rst_n      (core_rst_copy_n[RST_RING + e]),
       .scan_en    (scan_en),
       .wr_valid   (wr_valid),
       .wr_macro   (wr_macro),
@@ -273,7 +293,7 @@ module aoa
       localparam int BASE = a * (2 * NUM_ELEM - a - 1) / 2 + (b - a - 1);
       pair_correlator u_pair (
         .clk        (core_clk),
-        .rst_n      (core_rst_sync_n),
+        .rst_n      (core_rst_copy_n[RST_PAIR + BASE]),
         .scan_en    (scan_en),
         .lane_valid (lane_valid[a]),
         .lane_a     (lane_data[LANES*16*a +: LANES*16]),
@@ -311,7 +331,7 @@ module aoa
       .USED_SLOTS (USED)
     ) u_engine (
       .clk           (core_clk),
-      .rst_n         (core_rst_sync_n),
+      .rst_n         (core_rst_copy_n[RST_SCREEN + k]),
       .scan_en       (scan_en),
       .cfg_tan_limit (cfg_tan_limit),
       .pt_valid      (pt_valid),
@@ -353,7 +373,7 @@ module aoa
 
   solver u_solver (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_copy_n[RST_SOLVER]),
     .scan_en          (scan_en),
     .cfg_n_min        (cfg_n_min),
     .cfg_ref_mask     (cfg_ref_mask),
@@ -401,7 +421,7 @@ module aoa
 
   validator u_validator (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (core_rst_copy_n[RST_VALIDATOR]),
     .scan_en          (scan_en),
     .cfg_timeout      (cfg_timeout),
     .cfg_window       (cfg_window),
@@ -441,7 +461,7 @@ module aoa
 
   report_queue u_report_queue (
     .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
+    .rst_n     (core_rst_copy_n[RST_REPORT]),
     .push      (rq_push),
     .push_data (rq_data),
     .full      (rq_full),

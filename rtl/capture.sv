@@ -81,24 +81,44 @@ module capture
     end
   end
 
-  // packing, gated per slot
-  for (genvar k = 0; k < 4; k++) begin : g_slot
-    logic                   slot_clk;
-    logic [NUM_ELEM*16-1:0] samples;
+  // packing, gated per slot and per macro bank: elements 0 to 2 are written
+  // into the west bank and 3 to 5 into the east one, so each half of a slot
+  // has a clock gate of its own and no gated clock net spans the die
+  localparam int WEST = NUM_ELEM / 2;
 
-    clock_gate u_slot_gate (
+  for (genvar k = 0; k < 4; k++) begin : g_slot
+    logic                              west_clk;
+    logic                              east_clk;
+    logic [WEST*16-1:0]                west_samples;
+    logic [(NUM_ELEM - WEST)*16-1:0]   east_samples;
+
+    clock_gate u_west_gate (
       .clk         (clk),
       .enable      (valid_in && slot == 2'(k)),
       .test_enable (scan_en),
-      .gated_clk   (slot_clk)
+      .gated_clk   (west_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
-      samples <= data_in;
+    clock_gate u_east_gate (
+      .clk         (clk),
+      .enable      (valid_in && slot == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (east_clk)
+    );
+
+    always_ff @(posedge west_clk) begin
+      west_samples <= data_in[WEST*16-1:0];
     end
 
-    for (genvar e = 0; e < NUM_ELEM; e++) begin : g_elem
-      assign wr_data[64*e + 16*k +: 16] = samples[16*e +: 16];
+    always_ff @(posedge east_clk) begin
+      east_samples <= data_in[NUM_ELEM*16-1:WEST*16];
+    end
+
+    for (genvar e = 0; e < WEST; e++) begin : g_west
+      assign wr_data[64*e + 16*k +: 16] = west_samples[16*e +: 16];
+    end
+    for (genvar e = WEST; e < NUM_ELEM; e++) begin : g_east
+      assign wr_data[64*e + 16*k +: 16] = east_samples[16*(e - WEST) +: 16];
     end
   end
 

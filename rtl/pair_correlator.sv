@@ -1,8 +1,8 @@
 // Conjugate products of one element pair, summed over each pulse and over
 // its two halves. The lanes are registered first because the rings are far
-// away. Each cycle's products go through one adder tree, the tree output is
-// accumulated over half a pulse, and the three sums load together into the
-// output registers PAIR_LAT cycles after the pulse's first cycle.
+// away. Each cycle's products are summed per lane and registered, the lanes'
+// sums are accumulated over half a pulse, and the three sums load together
+// into the output registers PAIR_LAT cycles after the pulse's first cycle.
 module pair_correlator
   import aoa_pkg::*;
 (
@@ -112,26 +112,39 @@ module pair_correlator
     b_q <= lane_b;
   end
 
-  // products of one cycle
+  // products of one cycle, summed per lane and registered; the lanes' sums
+  // are added in the accumulator stage, which keeps the product stage to
+  // one multiply and one add
+  localparam int LANE_W = 17;
+
+  logic signed [LANE_W-1:0] lane_re [LANES];
+  logic signed [LANE_W-1:0] lane_im [LANES];
+  logic signed [LANE_W-1:0] lane_re_q [LANES];
+  logic signed [LANE_W-1:0] lane_im_q [LANES];
   logic signed [CYCLE_W-1:0] cycle_re;
   logic signed [CYCLE_W-1:0] cycle_im;
-  logic signed [CYCLE_W-1:0] cycle_re_q;
-  logic signed [CYCLE_W-1:0] cycle_im_q;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_re[k] = $signed(a_q[16*k +: 8]) * $signed(b_q[16*k +: 8])
+                 + $signed(a_q[16*k+8 +: 8]) * $signed(b_q[16*k+8 +: 8]);
+      lane_im[k] = $signed(a_q[16*k+8 +: 8]) * $signed(b_q[16*k +: 8])
+                 - $signed(a_q[16*k +: 8]) * $signed(b_q[16*k+8 +: 8]);
+    end
+  end
+
+  always_ff @(posedge cycle_clk) begin
+    lane_re_q <= lane_re;
+    lane_im_q <= lane_im;
+  end
 
   always_comb begin
     cycle_re = '0;
     cycle_im = '0;
     for (int k = 0; k < LANES; k++) begin
-      cycle_re = cycle_re + $signed(a_q[16*k +: 8]) * $signed(b_q[16*k +: 8]);
-      cycle_re = cycle_re + $signed(a_q[16*k+8 +: 8]) * $signed(b_q[16*k+8 +: 8]);
-      cycle_im = cycle_im + $signed(a_q[16*k+8 +: 8]) * $signed(b_q[16*k +: 8]);
-      cycle_im = cycle_im - $signed(a_q[16*k +: 8]) * $signed(b_q[16*k+8 +: 8]);
+      cycle_re = cycle_re + lane_re_q[k];
+      cycle_im = cycle_im + lane_im_q[k];
     end
-  end
-
-  always_ff @(posedge cycle_clk) begin
-    cycle_re_q <= cycle_re;
-    cycle_im_q <= cycle_im;
   end
 
   // half-pulse accumulator
@@ -145,11 +158,11 @@ module pair_correlator
 
   always_comb begin
     if (half_start) begin
-      acc_re_next = HALF_W'(cycle_re_q);
-      acc_im_next = HALF_W'(cycle_im_q);
+      acc_re_next = HALF_W'(cycle_re);
+      acc_im_next = HALF_W'(cycle_im);
     end else begin
-      acc_re_next = acc_re + HALF_W'(cycle_re_q);
-      acc_im_next = acc_im + HALF_W'(cycle_im_q);
+      acc_re_next = acc_re + HALF_W'(cycle_re);
+      acc_im_next = acc_im + HALF_W'(cycle_im);
     end
   end
 

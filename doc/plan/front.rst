@@ -33,6 +33,13 @@ sample k = 3 has been packed, ``wr_valid`` is high for one cycle and the word
 goes to macro ``w mod 3`` at row ``w div 3``. Each ring therefore holds 3072
 samples (192 µs) in three ``sram_256x64`` macros of 256 rows.
 
+The four sample slots of a word are registers gated by slot, and each slot
+has two clock gates with the same enable: one for elements 0 to 2, whose
+rings sit in the west bank, and one for elements 3 to 5 in the east bank.
+With one gate a slot's gated clock net ran from the die's centre to both
+banks, and its root buffer drove 321 fF of routed wire at the slow corner,
+over the 300 fF limit.
+
 A ring holds its pending word in the macro's write-data register and writes
 it in the first cycle in which no read is requested. Reads come at most once
 in C = 4 cycles and a new word at most once in 16, so the write always

@@ -47,19 +47,19 @@ Pipeline
 ^^^^^^^^
 
 The lanes come from rings up to 1.6 mm away, so they are registered before
-any logic. After that each cycle's two samples go through one adder tree of
-four 8x8 products for the real part and four for the imaginary part. The
-tree's result (18 bits each) is accumulated over the two cycles of a half
-pulse, the early half is parked until the late half is complete, and then
-all three outputs load together. Cycle 0 below is the first ``lane_valid``
-cycle of a pulse.
+any logic. After that each lane's sample goes through two 8x8 products and
+one adder for the real part and two for the imaginary part, and the four lane
+sums (17 bits each) are registered. The accumulator adds the two lanes' sums
+(18 bits) to its running value over the two cycles of a half pulse, the early
+half is parked until the late half is complete, and then all three outputs
+load together. Cycle 0 below is the first ``lane_valid`` cycle of a pulse.
 
 =====  ===========================================================
 Cycle  Step
 =====  ===========================================================
 0-3    lanes at the ports
 1-4    input registers hold pulse cycles 0 to 3
-2-5    per-cycle products summed, Re and Im (18 bits each)
+2-5    per-lane products summed, Re and Im (17 bits each a lane)
 4      accumulator and early register hold E
 6      accumulator holds L
 7      ``pp_valid``; ``p_sum = E + L``, ``e_sum`` and ``l_sum`` loaded
@@ -79,10 +79,10 @@ gate is closed. Only the handful of control flops (valid bits, cycle count
 and ``pp_valid``) run on the free clock and are reset. The data registers
 have no reset, because nothing reads them before they have been loaded.
 
-Most of the unit is the two adder trees of four 8 x 8 products each (radix-4
-Booth digits in synthesis) and its 300 flops. Trial synthesis at the slow
-corner gives about 3,100 cells, with the tree stage the longest at a little
-under 5.5 ns. Folding the accumulator into the tree would save the 36
-per-cycle flops and give a latency of 6. In a trial synthesis that saved only
-about 1% of the cells and 6% of the area, at a smaller margin in the tree
-stage, so we keep the latency of 7.
+Most of the unit is the eight 8 x 8 products of a cycle (radix-4 Booth
+digits in synthesis) and its 330 flops. In the first layout the products
+and the sum of both lanes formed one stage of 5.1 ns of logic at the slow
+corner, which missed the clock by 0.50 ns after placement. Registering the
+lanes' sums apart (32 more flops a unit) moves the lanes' addition into the
+accumulator stage, whose 18-bit three-input sum has room, and keeps
+``PAIR_LAT`` and every result unchanged.
