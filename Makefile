@@ -95,7 +95,12 @@ $(STAMPS)/detailed_route: $(RESULTS)/global_route.odb flow/detailed_route.tcl $(
 $(RESULTS)/detailed_route.odb: $(STAMPS)/detailed_route
 	$(call stage,detailed_route)
 
-$(STAMPS)/fill: $(RESULTS)/detailed_route.odb flow/fill.tcl $(COMMON) FORCE
+$(STAMPS)/route_repair: $(RESULTS)/detailed_route.odb flow/route_repair.tcl flow/timing.tcl $(SDC) $(COMMON) FORCE
+	$(stamp)
+$(RESULTS)/route_repair.odb: $(STAMPS)/route_repair
+	$(call stage,route_repair)
+
+$(STAMPS)/fill: $(RESULTS)/route_repair.odb flow/fill.tcl $(COMMON) FORCE
 	$(stamp)
 $(RESULTS)/final.odb: $(STAMPS)/fill
 	$(call stage,fill)
@@ -110,7 +115,7 @@ floorplan: $(RESULTS)/floorplan.odb
 grid: $(RESULTS)/grid.odb
 place: $(RESULTS)/placed.odb
 placed-def: $(RESULTS)/placed.def
-route: $(RESULTS)/detailed_route.odb
+route: $(RESULTS)/route_repair.odb
 gds: $(RESULTS)/final.gds
 
 # hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC
@@ -138,8 +143,11 @@ check-floorplan: $(RESULTS)/placed.odb
 equiv: $(RESULTS)/synth.v
 	$(EQUIVALENCE) $(OUT)/equiv/synth $(RESULTS)/synth.v $(RESULTS)/stages unstitched $(RTL)
 
+# The routed netlist against the RTL, in two proofs: the synthesized netlist
+# equals the RTL, and the routed netlist equals the synthesized one.
 equiv-routed: $(RESULTS)/final.v
-	$(EQUIVALENCE) $(OUT)/equiv/final $(RESULTS)/final.v $(RESULTS)/stages stitched $(RTL)
+	$(EQUIVALENCE) $(OUT)/equiv/synth $(RESULTS)/synth.v $(RESULTS)/stages unstitched $(RTL)
+	$(EQUIVALENCE_GATES) $(OUT)/equiv/final $(RESULTS)/synth.v $(RESULTS)/final.v
 
 picture: $(RESULTS)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/placed.def IMAGE=$(REPORTS)/placed.png \

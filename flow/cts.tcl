@@ -60,11 +60,17 @@ proc macro_clock_lead {pins} {
 }
 
 # Delay cells go in front of the branch until it leads by no more than the
-# aim.
+# aim. Each step takes the longest delay cell that does not pass the aim by
+# more than 0.1 ns, so that the lead is not overshot.
 set lead [macro_clock_lead $macro_pins]
 set added 0
 while {$lead > $macro_clock_lead + 0.1 && $added < 8} {
-  insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins macro_clock_root/A] \
+  set excess [expr {$lead - $macro_clock_lead}]
+  set cell [lindex $clock_delay_cells end-1]
+  foreach {candidate delay} $clock_delay_cells {
+    if {$delay <= $excess + 0.1} { set cell $candidate; break }
+  }
+  insert_buffer -buffer_cell $cell -load_pins [get_pins macro_clock_root/A] \
     -buffer_name macro_clock_delay -net_name macro_clock_delay
   incr added
   detailed_placement

@@ -1,7 +1,7 @@
 # Filler cells, final netlist, DEF and timing
 
 source flow/load.tcl
-read_db $results/detailed_route.odb
+read_db $results/route_repair.odb
 
 # Plain fill only: the kit's decap cells break rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -22,7 +22,7 @@ write_verilog -remove_cells {sg13g2_fill_*} $results/final.v
 set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max > $reports/final_slack.txt

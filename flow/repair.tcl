@@ -23,6 +23,11 @@ foreach port [$block getBTerms] {
 
 estimate_parasitics -placement
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+
+# Setup repair on the placement's wire estimate with ideal clocks: drivers
+# sized for their placed loads, and long input and reset nets buffered, so
+# that the tree starts from a placement that meets the clock.
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -8,7 +8,7 @@
 set core_size {3364.80 2245.32}
 set core_margin {10.08 11.34}
 set channel_height 110.0
-set bank_corridor 30.0
+set bank_corridor 40.0
 set macro_gap 5.04
 set macro_halo {10.0 2.0}
 
@@ -42,14 +42,23 @@ set leaf_sinks_dense 6
 set clock_max_skew 0.25
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer sg13g2_buf_16
-set clock_delay_cell sg13g2_dlygate4sd3_1
+# delay cells for the macro branch, longest first, with their delay at slow
+set clock_delay_cells {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.4 sg13g2_dlygate4sd1_1 0.25}
 set macro_clock_lead 1.0
 
 # Timing repair
+# Setup at placement, with ideal clocks, aims a little beyond the clock.
 # Setup after the tree aims 0.45 ns beyond the clock, which routing and
 # sign-off's extraction at the slow corner's RC take back. Loads and slews
 # keep a margin for the same reason.
+set place_setup_margin 0.1
 set setup_margin 0.45
 set hold_margin 0.05
 set cap_margin 30
 set slew_margin 10
+
+# Repair on the routed wires
+# The extraction reads nominal capacitance, and sign-off's slow corner 1.12
+# times that: a margin of 20% keeps a repaired load at 269 fF at most there.
+set routed_cap_margin 20
+set routed_slew_margin 15

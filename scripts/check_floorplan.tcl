@@ -183,8 +183,8 @@ proc clock_of {inst} {
 set flops 0
 foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr flops } }
 
-# The scan inputs and output port that a net reaches, through buffers and
-# delay cells that repair may have put on it.
+# The scan inputs and output port that a net reaches, through buffers,
+# inverters and delay cells that repair may have put on it.
 proc scan_loads {net} {
   set flops {}
   set ports {}
@@ -198,6 +198,9 @@ proc scan_loads {net} {
       if {$name eq "SCD"} { lappend flops $inst }
       if {$name eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
+      }
+      if {$name eq "A" && [regexp {^sg13g2_inv} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }

@@ -51,6 +51,7 @@ check xcheck scripts/xcheck.sh
 # flow at full size through detailed routing, then its checks
 check flow make gds
 check routed scripts/check_routed.sh
+check gr_overflow scripts/check_overflow.sh
 check early verdict make early
 check floorplan make check-floorplan
 check scan_shift make scan-shift

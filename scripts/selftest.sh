@@ -86,6 +86,33 @@ echo "wiring faults 3" > "$bad_reports/final_wiring.txt"
 printf 'worst slack max -0.12\ntns max -0.50\nworst slack min 0.05\ntns min 0.00\n' > "$bad_reports/final_slack.txt"
 expect check_routed "^routed: 3 wiring faults" scripts/check_routed.sh "$bad_reports" /dev/null
 
+# Overflow check on a congestion report with one marker.
+printf 'violation type: Vertical congestion\n\tsrcs: net:a net:b\n\tcomment: capacity:9 usage:10 congestion:1\n\tbbox = (1.0, 2.0) - (3.0, 4.0) on Layer -\n' > "$bad_reports/congestion.rpt"
+expect gr_overflow "^OVERFLOW FAIL: 1 congestion markers" scripts/check_overflow.sh "$bad_reports/congestion.rpt"
+
+# Floorplan check on a copy of the placed database with one macro turned
+# from R0 to MX.
+if [ -f "$RESULTS/placed.odb" ] && BAD_DB="$work/flipped.odb" tools/layout_run.sh tests/floorplan/flip_macro.tcl > "$work/flip.log" 2>&1; then
+  expect check_floorplan "^FAIL (west|east) bank slot [0-9]+ is MX, not R0" \
+    env CHECK_DB="$work/flipped.odb" tools/layout_run.sh scripts/check_floorplan.tcl
+else
+  tail -5 "$work/flip.log" 2>/dev/null
+  echo "FAIL check_floorplan: no placed database to change"
+  failed=$((failed + 1))
+fi
+
+# Equivalence of the routed netlist with the synthesized one, on a copy of
+# the routed netlist in which one NAND gate is a NOR gate.
+if [ -f "$RESULTS/synth.v" ] && [ -f "$RESULTS/final.v" ] && \
+   python3 tests/equiv/swap_gate.py "$RESULTS/final.v" "$work/swapped.v" > "$work/swap.log" 2>&1; then
+  expect equiv_gates "Verdict: NOT EQUIVALENT" \
+    env THREADS=4 tools/equiv_gates.sh "$work/equiv_gates" "$RESULTS/synth.v" "$work/swapped.v"
+else
+  cat "$work/swap.log" 2>/dev/null
+  echo "FAIL equiv_gates: no netlists to compare"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
   echo "SELFTEST FAIL"

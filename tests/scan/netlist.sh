@@ -6,7 +6,7 @@ set -u
 results=$1
 work=$2
 
-database=$(ls -t "$results"/{final,detailed_route,global_route,cts,placed,scan_stitch}.odb 2>/dev/null | head -1)
+database=$(ls -t "$results"/{final,route_repair,detailed_route,global_route,cts,placed,scan_stitch}.odb 2>/dev/null | head -1)
 if [ -z "$database" ]; then
   echo "no stitched database in $results" >&2
   exit 1
