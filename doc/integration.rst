@@ -60,7 +60,7 @@ The block's supplies are ``VDD`` and ``VSS``. Its pins are the TopMetal1
 straps, 4 um wide every 100.8 um, running north to south over the whole core.
 TopMetal2 is left free for the chip. The block was signed off with the
 chip's TopMetal2 straps taken as 10 um wide every 100 um and the feed at
-every crossing with our straps. A chip grid with wider spacing will raise
+every crossing with the block's straps. A chip grid with wider spacing will raise
 the block's drop, and the two drops add: the chip must keep its own share
 of the 3% limit.
 

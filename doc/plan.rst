@@ -121,7 +121,7 @@ to whole rows and sites (7.55 mm2). The outline is set in one place
 (``flow/settings.tcl``) and is frozen at RTL freeze.
 
 The macros stand in two banks against the west (elements 0 to 2) and east
-(elements 3 to 5) core edges, each 30 um in from its edge so that a corridor
+(elements 3 to 5) core edges, each 40 um in from its edge so that a corridor
 free of cells carries the north to south wires to the upper channels. A
 bank holds nine macros from north to south, the three words of each element
 in turn. A macro in R0 has its pins on its bottom edge and one in MX on its
@@ -132,7 +132,10 @@ plus the bottom channel. The channels hold the DOUT registers, the write
 data registers, the hold delay cells and the tie cells. Channels of 80 um
 overflowed global routing by about 14,000 tracks at their mouths, and 110 um
 brought that to 173 tracks over the adjusted capacity, all on edges that
-still had free tracks.
+still had free tracks. With 30 um corridors the capture's sample wires to
+the west bank's channels overflowed the corridor by up to 3 tracks an edge;
+40 um corridors leave about 6 tracks over the adjusted capacity, 1 or 2 an
+edge at the banks' inner channel mouths, none short of real tracks.
 
 Pins follow the interfaces: samples and the test pins on the west edge below
 the bank, descriptors, positions and ``xbus_in`` on the north edge, reports
@@ -153,7 +156,7 @@ straps 2 um wide every 12 um run east to west and cross the macro's Metal4
 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). The rails reach TopMetal1
 through via stacks at every strap, so the core needs no Metal5 straps of its
 own and leaves Metal5 to the signals. Sign-off feeds the grid at the
-crossings of our TopMetal1 straps with the chip's TopMetal2 straps, taken as
+crossings of the block's TopMetal1 straps with the chip's TopMetal2 straps, taken as
 10 um wide every 100 um (1,508 points). The static drop must stay within 3%
 of the supply on each rail.
 

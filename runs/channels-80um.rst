@@ -7,7 +7,7 @@ overflowed by about 14,000 tracks, almost all at the channel mouths, where
 each channel's 128 DOUT and 64 write data wires per macro meet the read
 column and the north to south write data for the upper channels.
 
-We widened the channels to 110 um and moved each bank 30 um in from its
+The channels were widened to 110 um and each bank moved 30 um in from its
 core edge, with the corridor closed to cells, so that the north to south
 wires have Metal2 and Metal4 tracks beside the bank. Overflow fell to 173
 tracks over the adjusted capacity on 171 gcell edges, all of which still

@@ -38,7 +38,7 @@ Signal                     Bits  Meaning
 Geometry
 ^^^^^^^^
 
-We need the direction of the claimed position P seen from the spacecraft at
+The validator needs the direction of the claimed position P seen from the spacecraft at
 S (``cfg_sc_pos``), in the array frame given by the attitude matrix M
 (``cfg_attitude``, signed Q1.14). That is the unit vector of r = M (P - S),
 of which the report compares the first two components with the solver's u
@@ -70,7 +70,7 @@ shift right (floor), clamp17 limits to [0, 2^17 - 1] and clamp16 to
 The common shift e scales the rotated vector so that its largest component
 fills the 18 bits of n without changing its direction. The largest n_r in magnitude is
 then at least 2^16, so s lies between 2^32 and 3 * 2^34, and sigma / 2^24
-lies in [1/4, 1). With y = 1/sqrt(sigma / 2^24) we have
+lies in [1/4, 1). With y = 1/sqrt(sigma / 2^24),
 u = n_x / sqrt(s) = n_x y 2^-(17+k). The seed has 32 entries, of which 8 to
 31 are used:
 
@@ -113,7 +113,7 @@ one entry a step. A COMMIT in that window gives one position a mix of the
 old and new geometry. Software that needs a clean change must commit between
 positions.
 
-We checked the result against double-precision floating point on the same
+The model's self-test compares the result with double-precision floating point on the same
 quantized inputs (M in Q1.14, positions in whole metres), for a spacecraft
 400 to 800 km up and a target below 15 km that it can see, with a random
 attitude. Half the cases instead take uniformly random 24-bit positions.
@@ -275,7 +275,7 @@ Latency
 
 With ``rpt_ready`` and ``upd_ready`` high, a pairing reaches the port within
 35 cycles of the later of the direction's acceptance and the position's
-acceptance. We get that figure from two cases:
+acceptance. That figure comes from two cases:
 
 * Position last, accepted in cycle t. The result is ready in cycle t + 29, and
   as the first action it is taken at once. The report is pushed in
