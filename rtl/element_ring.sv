@@ -71,18 +71,11 @@ module element_ring
   end
 
   // macros with their input and DOUT registers
-  logic         dout_clk;
   logic [191:0] window;
-
-  clock_gate u_dout_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .gated_clk   (dout_clk)
-  );
 
   for (genvar m = 0; m < 3; m++) begin : g_macro
     logic        din_clk;
+    logic        dout_clk;
     logic [63:0] din;
     logic        enable;
     logic        write;
@@ -124,6 +117,16 @@ module element_ring
       .addr   (address),
       .wdata  (din),
       .rdata  (dout)
+    );
+
+    // Each macro's DOUT registers sit in its own channel, so each has its
+    // own gate. One gate for the ring spanned two channels, and its tree's
+    // root drove 310 fF of wire at slow, over the 300 fF limit.
+    clock_gate u_dout_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (scan_en),
+      .gated_clk   (dout_clk)
     );
 
     always_ff @(posedge dout_clk) begin

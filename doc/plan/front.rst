@@ -46,7 +46,10 @@ in C = 4 cycles and a new word at most once in 16, so the write always
 completes well before the next word arrives. The macro's clock-to-output
 access is about 5.3 ns at the slow corner, so every macro output goes straight
 into a DOUT register with no logic between them. The DOUT registers are clock
-gated and load only in the cycle after a read.
+gated and load only in the cycle after a read. Each macro's registers have a
+gate of their own, because they sit in that macro's channel: with one gate a
+ring, the gated clock spanned two channels and its tree's root drove 310 fF
+of routed wire at the slow corner, over the 300 fF limit.
 
 A pulse read moves through the ring as follows, counted from the cycle T in
 which ``rd_en`` is high.
