@@ -249,10 +249,11 @@ R1 to R11 are the findings of the design review.
 Every run also checks, in every cycle, that ``xbus_out`` is ``xbus_in`` of two
 cycles before on random data, that ``dsc_ready``, ``pos_ready`` and
 ``rpt_valid`` are low while ``core_rst_n`` is low and as sampled at the first
-two ``core_clk`` edges after it rises (the core leaves reset through a
-two-stage synchronizer), that they are known after the reset, that
-``rpt_data`` holds while a report waits, that an ERROR response has its two
-cycles, and that ``ahb_hreadyout`` is high when the slave has no transfer. Resets are always held for exactly the minimum length, 16
+three ``core_clk`` edges after it rises (two synchronizer stages and one stage
+that carries the release to each unit), that they are known after the reset,
+that ``rpt_data`` holds while a report waits, that an ERROR response has its
+two cycles, and that ``ahb_hreadyout`` is high when the slave has no
+transfer. Resets are always held for exactly the minimum length, 16
 ``fabric_clk`` cycles.
 
 The watchdog fails a run that goes 50,000 cycles without a transfer on any
@@ -307,7 +308,9 @@ one expected checksum changed               ``sample stream checksum at 1000 is 
 ``+capacity_min=400000``                    ``capacity: 331950 long replies per second back to back``
 ``+xbus_stages=1``                          ``xbus_out is not xbus_in of two cycles before``
 no case file                                ``the case holds no expected report``
-``reset_sync`` mutant with one stage        ``pos_ready is not low at core_clk edge 2 after a core
+``reset_sync`` mutant with one stage        ``pos_ready is not low at core_clk edge 3 after a core
+                                            reset``
+``reset_sync`` with ``stage1`` never reset  ``pos_ready is not low at core_clk edge 3 after a core
                                             reset``
 TIMEOUT 30,000 in backpressure              ``backpressure: held directions wait [(4019, 28576), ...]
                                             cycles (running, in all) against a timeout of 30000``
@@ -357,6 +360,42 @@ show within the specification and the runs' time:
   is about six minutes in the simulator of the sign-off flow, against 40 s for
   all runs together.
 
+Equivalence and the project's own checks
+----------------------------------------
+
+Equivalence of the final netlist with the RTL is proved in two steps, each
+by the equivalence checker with ``scan_en`` held at 0 and the scan outputs
+taken off: the synthesized netlist against the RTL, and the routed netlist
+(stitched chains, clock tree, repair buffers) against the synthesized
+netlist. Together they prove the routed netlist equal to the RTL. A direct
+check of the routed netlist against the RTL stayed undecided after an hour,
+on 110 compare points in the screening engines' products, whose cones the
+repair before the clock tree had rebuilt; the two steps take under a minute
+each.
+
+The checks that sign-off does not make are scripts in ``scripts/``, each
+run by CI and each seen to fail on a bad input by ``scripts/selftest.sh``:
+
+======================  ==============================================  =============================================
+Check                   What it holds                                   Bad input in the self-test
+======================  ==============================================  =============================================
+``xcheck.sh``           no ready or valid output unknown after the      report queue whose valid bits keep their value
+                        resets, four-state RTL simulation               through reset
+``scan_shift.sh``       a pattern shifted through all 16 chains of the  chain 5 cut in the middle
+                        routed netlist
+``clock_report.tcl``    starting utilization, outline, skew, insertion  the placed database, which has no clock tree
+                        delay, macro clock lead, leaf fanouts, free
+                        sink slots for the late changes
+``check_floorplan``     outline, utilization, macro banks and           one macro turned from R0 to MX
+                        orientations, keep-outs, pin sides, layers,
+                        chains
+``check_routed.sh``     no router DRC marker, antenna or wiring fault,  reports with wiring faults and negative slack
+                        no negative slack unless listed
+``check_overflow.sh``   no congestion marker after global routing       a report with one marker
+equivalence (routed)    the routed netlist equal to the synthesized     one NAND gate turned into a NOR gate
+                        one
+======================  ==============================================  =============================================
+
 Limits
 ------
 
@@ -374,5 +413,8 @@ Limits
 * The fabric clock keeps a fixed phase against the core clock within a run.
   The reset sweeps step through core cycles, so every cycle of a bridge
   transfer is hit, but the synchronizers are not exercised at every phase.
+* The bench reports a failure by its last line, ``BENCH FAIL``, and the
+  simulator's exit status stays 0. Sign-off reads the last line, and so must
+  any other script that runs the bench.
 * Only the pulse-window change has expectations. The element-disable change
   has none yet.

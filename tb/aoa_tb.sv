@@ -236,9 +236,10 @@ module aoa_tb;
     end
   end
 
-  // No port accepts a transfer while the core is in reset. The release passes a two-stage
-  // synchronizer, so the core is still in reset at the first two core_clk edges after
-  // core_rst_n rises, and the outputs sampled at those edges must be low too.
+  // No port accepts a transfer while the core is in reset. The release passes two
+  // synchronizer stages and then one stage into each unit, so the core is still in reset
+  // at the first three core_clk edges after core_rst_n rises, and the outputs sampled at
+  // those edges must be low too.
   int release_edges;
 
   initial
@@ -247,9 +248,9 @@ module aoa_tb;
   always @(posedge core_clk) begin
     if (!core_rst_n)
       release_edges = 0;
-    else if (release_edges < 3)
+    else if (release_edges < 4)
       release_edges++;
-    if (start && release_edges <= 2 && core_cycle > 2) begin
+    if (start && release_edges <= 3 && core_cycle > 2) begin
       string when;
       when = (release_edges == 0) ? "during a core reset" :
              $sformatf("at core_clk edge %0d after a core reset", release_edges);
