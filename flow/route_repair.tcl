@@ -1,12 +1,13 @@
-# Electrical repair on the routed wires, as an ECO on the routed database
+# Electrical and setup repair on the routed wires, as an ECO on the routed database
 #
 # Before routing, repair judges loads and slews by estimated wires. Sign-off
 # extracts the routed wires and reads the slow corner at 1.12 times the
 # extraction rules' capacitance, so a few long nets come out over the 300 fF
-# limit. This stage extracts the routed database, repairs the drivers that
-# are over the limits less a margin, legalizes the new and resized cells with
-# every other cell held in place, and routes again the nets whose pins
-# changed or moved.
+# limit, and a weak driver on a long routed net can lose the clock. This
+# stage extracts the routed database, repairs the drivers that are over the
+# limits less a margin and the paths that miss the clock plus a margin,
+# legalizes the new and resized cells with every other cell held in place,
+# and routes again the nets whose pins changed or moved.
 
 source flow/load.tcl
 read_db $results/detailed_route.odb
@@ -31,6 +32,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -cap_margin $routed_cap_margin -slew_margin $routed_slew_margin
+repair_timing -setup -setup_margin $routed_setup_margin
 detailed_placement
 
 # new, resized or moved cells: their nets are routed again

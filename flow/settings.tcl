@@ -62,3 +62,6 @@ set slew_margin 10
 # times that: a margin of 20% keeps a repaired load at 269 fF at most there.
 set routed_cap_margin 20
 set routed_slew_margin 15
+# Setup on the routed wires aims 0.3 ns beyond the clock: sign-off's slow
+# corner read one path 0.39 ns worse than the flow's extraction.
+set routed_setup_margin 0.3
