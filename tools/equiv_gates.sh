@@ -32,5 +32,11 @@ printf '' > "$work/in/boxes"
 
 sed -e "s|@LIBERTY@|'$cells', '$macro'|" -e "s|@THREADS@|${THREADS:-8}|" \
   "$root/tools/equiv_gates.yaml" > "$work/job.yaml"
+# SEARCH_SECONDS bounds the search for a pairing of the registers. A netlist
+# that differs ends there as undecided, so the self-test's bad input keeps
+# it short.
+if [ -n "${SEARCH_SECONDS:-}" ]; then
+  export EQCHECK_SEARCH_S="$SEARCH_SECONDS"
+fi
 cd "$work"
 eqcheck --config job.yaml
