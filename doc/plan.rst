@@ -118,7 +118,13 @@ The core is 3364.80 by 2245.32 um (ratio 1.50) inside a die of 3384.96 by
 of the first synthesis with scan flops (2.44 mm2) and the 18 macros
 (1.68 mm2) at 55% utilization: (2.44 + 1.68) / 0.55 = 7.49 mm2, rounded up
 to whole rows and sites (7.55 mm2). The outline is set in one place
-(``flow/settings.tcl``) and is frozen at RTL freeze.
+(``flow/settings.tcl``).
+
+At RTL freeze the design with scan flops has 2.482 mm2 of standard cells and
+1.677 mm2 of macros. At 55% that asks for a core of 7.56 mm2, 3,368 by
+2,245 um at 3:2. The outline above is within 0.1% of that area, starts at
+55.1% utilization by the clock report, and is frozen: core 3364.80 by
+2245.32 um, die 3384.96 by 2268.00 um, long edges north and south.
 
 The macros stand in two banks against the west (elements 0 to 2) and east
 (elements 3 to 5) core edges, each 40 um in from its edge so that a corridor

@@ -371,7 +371,10 @@ netlist. Together they prove the routed netlist equal to the RTL. A direct
 check of the routed netlist against the RTL stayed undecided after an hour,
 on 110 compare points in the screening engines' products, whose cones the
 repair before the clock tree had rebuilt; the two steps take under a minute
-each.
+each. A netlist that differs does not end in a quick counterexample: the
+checker searches for another pairing of the registers and then ends
+undecided (exit status 2), naming the output that differs. Only exit
+status 0 passes, so such a run fails, after about six minutes.
 
 The checks that sign-off does not make are scripts in ``scripts/``, each
 run by CI and each seen to fail on a bad input by ``scripts/selftest.sh``:
@@ -392,8 +395,8 @@ Check                   What it holds                                   Bad inpu
 ``check_routed.sh``     no router DRC marker, antenna or wiring fault,  reports with wiring faults and negative slack
                         no negative slack unless listed
 ``check_overflow.sh``   no congestion marker after global routing       a report with one marker
-equivalence (routed)    the routed netlist equal to the synthesized     one NAND gate turned into a NOR gate
-                        one
+equivalence (routed)    the routed netlist equal to the synthesized     the inputs of the buffers of ``rpt_data[0]``
+                        one                                             and ``rpt_data[1]`` swapped
 ======================  ==============================================  =============================================
 
 Limits

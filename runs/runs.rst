@@ -17,6 +17,10 @@ reset-tree-and-repair-margin    GDS             +0.348    0          +0.044    1
 cap-margin-40                   GDS             \         \          \         \         0       \
 macro-lead-step                 clock tree      \         \          \         \         \       \
 signoff-4fbee31                 GDS             met       0          met       173       0       4.47 mm2, 59%
+placement-repair                placement       +0.19     0          \         \         \       4.29 mm2, 57%
+route-repair                    GDS             +0.376    0          +0.070    6         0       4.46 mm2, 59%
+corridor-40                     GDS             +0.40     0          +0.07     6         0       4.47 mm2, 59%
+signoff-d589ab2                 GDS             +0.151    0          +0.058    6         0       4.47 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
 The records below give cause and fix. Runs before the commit that added the
@@ -28,3 +32,7 @@ working tree just before it, and their databases are not kept.
 .. include:: cap-margin-40.rst
 .. include:: macro-lead-step.rst
 .. include:: signoff-4fbee31.rst
+.. include:: placement-repair.rst
+.. include:: route-repair.rst
+.. include:: corridor-40.rst
+.. include:: signoff-d589ab2.rst

@@ -102,11 +102,12 @@ else
 fi
 
 # Equivalence of the routed netlist with the synthesized one, on a copy of
-# the routed netlist in which one NAND gate is a NOR gate.
+# the routed netlist in which the buffers of rpt_data[0] and rpt_data[1]
+# have their inputs swapped.
 if [ -f "$RESULTS/synth.v" ] && [ -f "$RESULTS/final.v" ] && \
-   python3 tests/equiv/swap_gate.py "$RESULTS/final.v" "$work/swapped.v" > "$work/swap.log" 2>&1; then
-  expect equiv_gates "Verdict: NOT EQUIVALENT" \
-    env THREADS=4 tools/equiv_gates.sh "$work/equiv_gates" "$RESULTS/synth.v" "$work/swapped.v"
+   python3 tests/equiv/swap_outputs.py "$RESULTS/final.v" "$work/swapped.v" > "$work/swap.log" 2>&1; then
+  expect equiv_gates "rpt_data\[0\] differs" \
+    env THREADS=4 SEARCH_SECONDS=60 tools/equiv_gates.sh "$work/equiv_gates" "$RESULTS/synth.v" "$work/swapped.v"
 else
   cat "$work/swap.log" 2>/dev/null
   echo "FAIL equiv_gates: no netlists to compare"
