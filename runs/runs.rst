@@ -21,9 +21,12 @@ placement-repair                placement       +0.19     0          \         \
 route-repair                    GDS             +0.376    0          +0.070    6         0       4.46 mm2, 59%
 corridor-40                     GDS             +0.40     0          +0.07     6         0       4.47 mm2, 59%
 signoff-d589ab2                 GDS             +0.151    0          +0.058    6         0       4.47 mm2, 59%
+signoff-0e36282                 GDS             +0.376    0          +0.070    47        0       4.46 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
-The records below give cause and fix. Runs before the commit that added the
+``signoff.csv`` holds the main figures of the last whole run, written by
+``signoff run signoff/aoa.toml --record``. The records below give cause and
+fix. Runs before the commit that added the
 flow (``Constraints by mode and the layout flow to GDS``) were made on the
 working tree just before it, and their databases are not kept.
 
@@ -36,3 +39,4 @@ working tree just before it, and their databases are not kept.
 .. include:: route-repair.rst
 .. include:: corridor-40.rst
 .. include:: signoff-d589ab2.rst
+.. include:: signoff-0e36282.rst
