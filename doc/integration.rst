@@ -60,21 +60,25 @@ The block's supplies are ``VDD`` and ``VSS``. Its pins are the TopMetal1
 straps, 4 um wide every 100.8 um, running north to south over the whole core.
 TopMetal2 is left free for the chip. The block was signed off with the
 chip's TopMetal2 straps taken as 10 um wide every 100 um and the feed at
-every crossing with the block's straps. A chip grid with wider spacing will raise
-the block's drop, and the two drops add: the chip must keep its own share
+every crossing with the block's straps, which gave a static drop of 0.13%
+on VDD and 0.25% on VSS. A chip grid with wider spacing will raise the
+block's drop, and the two drops add: the chip must keep its own share
 of the 3% limit.
 
 Clocks and resets
 -----------------
 
-``core_clk`` enters at the south centre. Its insertion delay inside the
-block is about 2.5 ns at the slow corner and 1.2 ns at the fast one, and the
-macro clocks run about 1.0 ns (slow) and 0.45 ns (fast) ahead of the register
-leaves by design. ``fabric_clk`` has about 0.4 ns (slow) of insertion delay.
+``core_clk`` enters at the south centre. Its mean insertion delay inside
+the block is 2.6 ns at the slow corner and 1.26 ns at the fast one, and the
+macro clocks run 1.14 ns (slow) and 0.54 ns (fast) ahead of the register
+leaves by design. ``fabric_clk`` has 0.81 ns (slow) and 0.35 ns (fast) of
+insertion delay. These are the clock report's figures for the signed-off
+layout.
 Port budgets are counted from the mean clock arrival at the registers, so the
 chip should balance its own clock to that mean.
 
-``core_rst_n`` may be asserted and released at any time. ``fabric_rst_n``
+``core_rst_n`` may be asserted and released at any time. The core leaves
+reset at the third ``core_clk`` edge after the release. ``fabric_rst_n``
 must be released synchronously to ``fabric_clk``, as the AHB-Lite bus reset
 is. Each reset must stay low for at least 200 ns.
 
