@@ -234,9 +234,9 @@ R1 to R11 are the findings of the design review.
      - R10; interface, sections Reports and Descriptors; specification, section Back-pressure
      - every report exact, one report per descriptor, report protocol; the generator first checks both waits against TIMEOUT
    * - calibration
-     - two tight validations during one solve, six in a row, a position that arrives after the next solve, offsets written over AHB, a gain change before and after COMMIT
+     - two tight validations during one solve, six in a row, a position that arrives after the next solve; four directions waiting in slots 0 to 3 while ``N_MIN`` is raised to 61 and a reply with no weighted baseline is solved, then their four updates; offsets written over AHB, a gain change before and after COMMIT
      - R7; specification, section Solver
-     - every report exact (bit 51 included), every offset read exact; the generator first checks that the report inside the solve would differ had the updates come first
+     - every report exact (bit 51 included), every offset read exact; the generator first checks that the report inside the solve would differ had the updates come first, and that the offsets after the four updates would differ had any of the four slots held the newest reply's weights
    * - ahb
      - reset value of every register, every writable field, writes that change nothing, ERROR for sizes 0, 1 and 3 and for low address bits 1 to 3, transfers back to back and behind an ERROR, transfers to another slave with wait states, COMMIT seen in the verdicts, all four interrupt sources, RW1C, the enable mask, counters, ERROR during a core reset
      - specification, section Registers; R8
@@ -317,6 +317,9 @@ TIMEOUT 30,000 in backpressure              ``backpressure: held directions wait
 the x reply of phases at u = 0.5            ``phases: x does not set the common shift alone: [8, 9, 7]``
 the weak reply of phases at level 8         ``phases: the weak reply has a sum of 31982 or is unsolved``
 late new position, last part of tables      ``tables: part three arrives in the order [('pos', 28), ...]``
+``N_MIN`` left at 8 for the unweighted      ``calibration: tag 15 keeps a weighted baseline``
+reply of calibration
+the same, with that check taken out         ``calibration: slot 0 holds the newest reply's weights``
 ==========================================  ===========================================================
 
 The three plusargs exist only to show that these checks can fail. The unit
@@ -330,7 +333,7 @@ The runs are ``+test=workload``, ``phases``, ``garbled``, ``backpressure``,
 ``tables``, ``calibration``, ``ahb``, ``resets`` and ``backtoback``, each run
 from the project's root. ``+verbose`` prints every transfer and reset. The
 simulator needs the SRAM model of the PDK with ``FUNCTIONAL`` defined. All
-nine runs take about 12 s together in the simulator of the sign-off flow and
+nine runs take about 16 s together in the simulator of the sign-off flow and
 pass in the team's four-state simulator as well. Both simulators were run with
 a behavioral model of the clock-gate cell, because the PDK's model of it is
 built on a primitive that the two-state simulator does not take.

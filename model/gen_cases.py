@@ -1,5 +1,6 @@
 """Test cases of the testbench: sample recipe, scenarios and expected reports."""
 
+import copy
 import math
 import os
 import random
@@ -1369,6 +1370,27 @@ def check_order_matters(case, c, tag, offsets):
                       f"({direction.u}, {direction.v}) had the updates come first")
 
 
+def check_own_weights(case, held, newest):
+    """Each held reply's update would move the offsets differently with the newest reply's weights."""
+    queued = [slot for slot, u, v in case.block.solver.queue]
+    if queued != held:
+        raise RuntimeError(f"{case.name}: the held updates come from slots {queued}, not {held}")
+    own = copy.deepcopy(case.block.solver)
+    own.apply_updates()
+    weights = case.block.solver.weights(newest)
+    for slot in held:
+        if case.block.solver.slot_weights[slot] == weights:
+            raise RuntimeError(f"{case.name}: slot {slot} holds the newest reply's weights")
+        other = copy.deepcopy(case.block.solver)
+        other.slot_weights[slot] = list(weights)
+        other.apply_updates()
+        if other.cal == own.cal:
+            raise RuntimeError(f"{case.name}: the update of slot {slot} gives the same offsets "
+                               "with the newest reply's weights")
+    case.notes.append(f"slots {held} updated with their own weights after a reply with weights "
+                      f"{''.join(map(str, weights))} was solved")
+
+
 def run_calibration(avoid):
     case = Case("calibration", seed=707, spacing=(4, 4), noise_bits=1, dsc_gap=(0, 2), pos_gap=(0, 2))
     scene = Scene(case.rng, cal_error=[0.0, 0.12, -0.10, 0.15, -0.08, 0.05])
@@ -1420,6 +1442,50 @@ def run_calibration(avoid):
     case.report_cycle(tag - 1)
     case.position(tag - 1, scene.claimed(u, v), wait_reports=tag - 1, delay=50)
     read_offsets(case, tag)
+
+    # Four directions wait in slots 0 to 3, then N_MIN is raised above the counts of a clean
+    # short reply and one is solved with all weights 0. Only then do the four positions come,
+    # and each update must use the weights that its own reply was solved with.
+    held_tags = []
+    used = []
+    reported = tag
+    for _ in range(4):
+        tag += 1
+        for c, u, v in replies:
+            start = c.start16 // 16
+            if c not in used and at <= start + 2944 - 60:
+                at = max(at, start + 1024 + 16 + 60)
+                break
+        else:
+            raise RuntimeError(f"{case.name}: no unused reply left for tag {tag}")
+        used.append(c)
+        index = case.descriptor(tag, c, at=at, wait_reports=reported, wait_flag=1)
+        held_tags.append((tag, u, v))
+    case.run_model(case.dscs[index]["take"] + top.SERVICE_CYCLES[False] + top.SOLVE_CYCLES + 20)
+    waiting = [(entry.tag, entry.item.slot) for entry in case.block.validator.directions]
+    if waiting != [(t, slot) for slot, (t, u, v) in enumerate(held_tags)]:
+        raise RuntimeError(f"{case.name}: the held directions wait as {waiting}")
+
+    raise_at = case.sample_at(case.block.cycle + 100)
+    case.run_model(case.cycle_of(raise_at))
+    case.write("N_MIN", 61, wait_sample=raise_at)
+    case.write("COMMIT", 1, wait_sample=raise_at, set_flag=4)
+    tag += 1
+    at = raise_at + 100
+    c, u, v = serving(replies, at, margin=60)
+    case.descriptor(tag, c, pos_expected=False, at=at, wait_flag=4)
+    newest = tag
+    for held, u, v in held_tags:
+        case.position(held, scene.claimed(u, v), wait_reports=reported + 1, delay=50)
+    case.report_cycle(tag)
+    newest_reply = case.block.solver.reply
+    if any(case.block.solver.weights(newest_reply)):
+        raise RuntimeError(f"{case.name}: tag {newest} keeps a weighted baseline")
+    check_own_weights(case, [0, 1, 2, 3], newest_reply)
+    read_offsets(case, tag)
+    case.write("N_MIN", 8, wait_reports=tag)
+    case.write("COMMIT", 1, wait_reports=tag)
+    case.block.run(case.block.cycle + 300)
 
     # offsets written over AHB are used by the next solve
     case.report_cycle(tag)
