@@ -34,8 +34,10 @@ mutants                             28 of 30, control 18 of 20
 
 The mutants check passed, but a new survivor appeared in this draw: the
 test enable of store slot 1's weight clock gate stuck at 1, which keeps
-that slot's weight register loading. A test for it is under way and the
-survivor is listed in the verification plan. The ``rtl`` check proved every
+that slot's weight register loading. The calibration run was extended so
+that held replies are updated after a newer reply with other weights, and
+sign-off's function checks on commit 4bc390c then caught it (29 of 30, control
+18 of 20). The ``rtl`` check proved every
 compare point but 1,459 of 77,409, in the pair correlators' accumulators,
 which rest on 20,000 random cycles. Global routing of this layout ended with
 47 tracks over the adjusted capacity (run corridor-40), which the project's
