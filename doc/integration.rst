@@ -87,7 +87,7 @@ Test
 
 In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at
 up to 20 MHz. There are 16 chains: chain 0 holds the 88 ``fabric_clk`` flops,
-and chains 1 to 15 hold the ``core_clk`` flops, 1,539 or 1,540 each. The
+and chains 1 to 15 hold the ``core_clk`` flops, 1,589 or 1,590 each. The
 order of each chain is in the routed netlist. The clock gates are open while
 ``scan_en`` is high. ``test_mode`` bypasses the core reset synchronizer, so
 the tester holds the core reset.

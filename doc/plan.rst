@@ -79,9 +79,11 @@ them. At two lanes the correlator is 46% busy and none do.
 Size
 ----
 
-The first synthesis of the whole block, before scan, gives 123,661 cells
+The first synthesis of the whole block, before scan, gave 123,661 cells
 with 23,418 registers and 3.79 mm2 of area, of which 1.68 mm2 are the 18
-macros. The plan's figure of about 122,000 cells is therefore kept, with the
+macros. The frozen RTL gives 124,414 cells with 23,929 registers, after the
+changes that the layout's reports called for (per-lane sums in the pair
+correlators, reset copies, and clock gates per macro bank and per macro). The plan's figure of about 122,000 cells is therefore kept, with the
 units distributed as below. The figures per unit come from synthesizing each
 unit alone at 6.25 ns, so they are estimates that do not add up exactly to
 the block's count.
