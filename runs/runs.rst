@@ -22,6 +22,7 @@ route-repair                    GDS             +0.376    0          +0.070    6
 corridor-40                     GDS             +0.40     0          +0.07     6         0       4.47 mm2, 59%
 signoff-d589ab2                 GDS             +0.151    0          +0.058    6         0       4.47 mm2, 59%
 signoff-0e36282                 GDS             +0.376    0          +0.070    47        0       4.46 mm2, 59%
+signoff-60bf36a                 GDS             +0.376    0          +0.070    47        0       4.46 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
 ``signoff.csv`` holds the main figures of the last whole run, written by

@@ -42,3 +42,9 @@ compare point but 1,459 of 77,409, in the pair correlators' accumulators,
 which rest on 20,000 random cycles. Global routing of this layout ended with
 47 tracks over the adjusted capacity (run corridor-40), which the project's
 own check lists.
+
+The whole run was repeated on a clean checkout of commit 60bf36a, which has
+the extended calibration run and the same design, constraints and flow. It
+ended with ``SIGNOFF PASS`` (29 passed) and wrote the same ``signoff.csv``;
+its mutants check caught 29 of 30 (control 18 of 20), with the three
+survivors that the verification plan explains.
