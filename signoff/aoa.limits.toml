@@ -113,3 +113,8 @@ min = 150000
 [[goal]]
 figure = "bench_report_latency_cycles"
 max = 40
+
+# outline frozen at RTL freeze: die 3384.96 x 2268.00 um (55% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 7677100
