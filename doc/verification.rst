@@ -13,8 +13,9 @@ fruit of its sample stream, the descriptors, positions, AHB operations and
 ``rpt_ready`` changes with the conditions under which each may start, and the
 expected reports. The generator runs the whole-block model
 (``model/aoa/top.py``, which joins the unit models) on the same stream, so the
-case file carries the expectation with the stimulus. The last line of a run is
-``BENCH PASS`` or ``BENCH FAIL``.
+case file carries the expectation with the stimulus. A run ends with
+``BENCH PASS``, or with ``BENCH FAIL`` followed by the simulator's ``$fatal``
+message and a nonzero exit status.
 
 Testbench
 ---------
@@ -320,6 +321,9 @@ late new position, last part of tables      ``tables: part three arrives in the 
 ``N_MIN`` left at 8 for the unweighted      ``calibration: tag 15 keeps a weighted baseline``
 reply of calibration
 the same, with that check taken out         ``calibration: slot 0 holds the newest reply's weights``
+the first expected v of backtoback plus 1   ``report mismatch: case backtoback entry 0 tag 1 field v
+                                            expected 855 got 854``, then ``BENCH FAIL`` and exit
+                                            status 1 (a copy of the case, read with ``+cases=``)
 ==========================================  ===========================================================
 
 The three plusargs exist only to show that these checks can fail. The unit
@@ -419,8 +423,9 @@ Limits
 * The fabric clock keeps a fixed phase against the core clock within a run.
   The reset sweeps step through core cycles, so every cycle of a bridge
   transfer is hit, but the synchronizers are not exercised at every phase.
-* The bench reports a failure by its last line, ``BENCH FAIL``, and the
-  simulator's exit status stays 0. Sign-off reads the last line, and so must
-  any other script that runs the bench.
+* A run that fails prints ``BENCH FAIL`` and ends through ``$fatal``, so the
+  simulator exits with status 1. A run that passes prints ``BENCH PASS`` and
+  exits with status 0. Sign-off still judges the last line, and a script that
+  runs the bench may use either.
 * Only the pulse-window change has expectations. The element-disable change
   has none yet.

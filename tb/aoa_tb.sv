@@ -316,11 +316,14 @@ module aoa_tb;
     report_figures();
     note($sformatf("%0d samples, %0d reports, %0d resets, %0d errors", samples_sent, reports_seen,
                    resets_done, errors));
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+      $finish;
+    end else begin
+      // $fatal rather than $finish, so that the simulator exits with status 1
       $display("BENCH FAIL");
-    $finish;
+      $fatal(1, "run %s failed", case_name);
+    end
   end
 
   // figures of the workload run
