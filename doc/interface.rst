@@ -30,7 +30,7 @@ Port                   Dir    Width  Side       Function
 ``dsc_long``           in     1      north      long (112-bit) reply
 ``dsc_pos_expected``   in     1      north      a claimed position will follow
 ``dsc_bits``           in     112    north      decoded bits, first transmitted bit in bit 111
-``dsc_reserved``       in     16     north      reserved, not read
+``dsc_reserved``       in     16     north      pulse window from the first revision, not read before
 ``pos_valid``          in     1      north      claimed position valid
 ``pos_ready``          out    1      north      claimed position ready
 ``pos_tag``            in     8      north      reply tag
@@ -87,7 +87,50 @@ Otherwise its report has the verdict overrun. Ages of 4095 or more always
 give overrun.
 
 ``dsc_bits`` holds the decoded bits with the first transmitted bit in bit
-111. A short reply uses bits 111:56. ``dsc_reserved`` is not read.
+111. A short reply uses bits 111:56. The base design does not read
+``dsc_reserved``. From the first revision on it carries the pulse window
+described next.
+
+First revision: pulse window
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Where a second reply overlaps, the demodulator marks a range of the reply's
+pulses in ``dsc_reserved``, and screening leaves those pulses out on all 15
+baselines. The field is taken with the rest of the descriptor in the same
+handshake, and every queue entry keeps its own window.
+
+=======  =======  ===============================================
+Bits     Name     Meaning
+=======  =======  ===============================================
+6:0      FIRST    first blocked pulse
+13:7     LAST     last blocked pulse
+14                not used, ignored
+15       VALID    the window applies
+=======  =======  ===============================================
+
+Pulses are numbered from 0 within the reply: the four preamble pulses are
+0 to 3 and data bit i (``dsc_bits[111-i]``) is pulse 4 + i, so a long reply
+has pulses 0 to 115 and a short one 0 to 59. With VALID high, every pulse p
+with FIRST <= p <= LAST is blocked, both bounds included. A window with
+FIRST above LAST blocks nothing. A LAST beyond the reply's last pulse blocks
+through the last pulse, and a FIRST beyond it blocks nothing. With VALID low
+nothing is blocked, whatever the other bits hold.
+
+A blocked pulse is still read from the rings but is not tested, does not
+seed a running sum and adds nothing to the sums, the counts or the preamble
+half sums. The reply's first pulse starts every baseline afresh even when
+it is blocked, so a window over the preamble moves the seed to the first
+pulse after it. For example ``0x8280`` (FIRST 0, LAST 5) on a clean long
+reply leaves 110 pulses on each baseline, and its arrival time is not
+refined because no preamble pulse is left. A window over every pulse, such
+as ``0xBF80`` (FIRST 0, LAST 127), leaves every baseline with no pulse: the
+reply is reported as unsolved and degraded, with u = v = 0 and the arrival
+time 16 times the reply's start sample, and never with anything from the
+reply before it. ``0xFFFF`` blocks nothing, because FIRST lies beyond the
+last pulse of either length.
+
+Throughput and latency are those of the base design, since every pulse is
+read as before.
 
 Claimed positions
 -----------------
@@ -143,6 +186,44 @@ Registers
 .. include:: plan/registers.rst
    :start-after: .. register-map-start
    :end-before: .. register-map-end
+
+Second revision: element disable
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Fault management can take elements out of the solution through
+ELEMENT_DISABLE. Setting bit e disables element e, and with it the five
+baselines that element e belongs to. The register takes effect without
+COMMIT and is cleared by a core reset.
+
+For every reply solved while any element is disabled:
+
+* the disabled baselines take no part in the direction, so u and v come from
+  the enabled elements alone,
+* the report's degraded bit is set,
+* a tight validation updates only the offsets of the enabled baselines, and
+  the others read back unchanged through CAL_OFFSET,
+* the arrival time is formed as before, from all 15 baselines.
+
+Where the enabled baselines do not give a solvable system, the reply is
+reported as unsolved (and degraded), as for any reply with too few weighted
+baselines. With five or six elements disabled no baseline is left. With
+REF_MASK at 0x0003 (baselines (0,1) and (0,2) only), disabling element 0, 1
+or 2 leaves at most one reference baseline, so every reply is unsolved. An
+overrun reply keeps degraded low.
+
+Each reply uses one value of ELEMENT_DISABLE for its direction, its degraded
+bit and its calibration update: the value that the register holds when the
+solver takes the reply's sums. A write that has ended with OKAY before the
+reply's descriptor is accepted therefore applies to that reply, and a write
+whose address phase comes after the reply's report has been transferred
+applies only to later replies. For a write in between, the order is free:
+the report shows either the old value or the new one, and never a mix of
+their bits. A later tight validation of a reply uses the value of its own
+solve, even if the register has changed since.
+
+While the core is in reset, transfers to ELEMENT_DISABLE end with ERROR, as
+for every other register, and afterwards it reads 0. A fabric reset leaves
+it as it is.
 
 Resets
 ------

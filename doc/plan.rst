@@ -17,6 +17,8 @@ the ports and registers is specified in the interface document
 block works inside, and is the reference for the bit-true model in
 ``model/``.
 
+The two late changes are described beside the rules they change, in the sections named First revision: pulse window and Second revision: element disable.
+
 Clocks, modes and resets
 ------------------------
 

@@ -168,10 +168,19 @@ mandatory report is in, a reset of either or both domains, and a transfer to
 the other slave. A write or read may also start a reset a given number of
 core cycles after its address phase.
 
+An expected report may carry a second report in payload bits 191:128, with
+option bit 2 set, and the bench then takes either of the two whole reports
+as correct. This is used only where the specification leaves an order free,
+for a register write that meets a reply's take. Parameter 10 asks that a run
+shows both outcomes at least once, so that a sweep of such writes is seen to
+cross the take.
+
 The generator's header line says that the file is generated. Running
 ``python3 model/gen_cases.py`` from the project's root writes every case, and
 ``python3 model/gen_cases.py NAME`` one of them. A second run gives identical
-files.
+files. ``python3 model/gen_cases.py --base-model DIR NAME ...`` builds the
+named runs with the base model instead and writes them into DIR, which is
+never committed (section Runs of the late changes).
 
 Timing of the expectations
 --------------------------
@@ -193,9 +202,13 @@ does not:
   timeout falls within 1,500 cycles of the read.
 * A descriptor must be taken at least 40 samples inside the ring's age limits,
   unless the case means it to be overrun.
+* An ELEMENT_DISABLE write in mid-traffic must land at least 100 cycles from
+  every solver take. A write that is meant to meet a take gets both outcomes
+  instead.
 
-The generator stops with an error when one of these fails, and a case is never
-written with an ambiguous outcome.
+The generator stops with an error when one of these fails, and a case is
+never written with an ambiguous outcome, other than the two outcomes of a
+write that meets a take.
 
 Runs
 ----
@@ -261,13 +274,90 @@ The watchdog fails a run that goes 50,000 cycles without a transfer on any
 port, a reset or a finished AHB operation, or that passes its case's cycle
 limit.
 
-The pulse-window cases of the first late change (``eco1_window``: windows over
-the preamble, over data pulses, over the last pulse and over the whole reply)
-are generated with the model's pulse filter. They carry the window in
-``dsc_reserved`` with the first pulse in bits 6:0, the last in bits 13:7 and a
-valid bit in bit 15, which is an assumption until that change is specified.
-The base testbench has no run for them, and against the base RTL they fail,
-as they should.
+The runs of the two late changes are described in the next section. The base
+design's run list has none of them.
+
+Runs of the late changes
+------------------------
+
+The model carries both late changes behind a revision number: 0 is the base
+design, 1 adds the pulse window and 2 adds the element disable to it. At
+revision 0 it reads no window and has no ELEMENT_DISABLE, so the base runs and
+their cases are exactly as before. The runs below are built at the revision
+of their prefix. They need no other feature of the bench than the second
+outcome of an expected report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Run
+     - What it covers
+     - Rule
+     - Pass criteria
+   * - eco1_window
+     - 17 single replies. Their windows lie over the preamble (0 to 3, 2 to 10, 0 to 5, pulse 0 alone), over data pulses, over the last pulse of a short and a long reply and over the whole reply (0 to 59, 0 to 127). Others have LAST or FIRST beyond the reply, FIRST above LAST, bit 14 set, or VALID low with a window in the other bits and with all of them set. ``N_MIN`` stands at the count that the window leaves, or one above it. Then five garbled long replies with windows (fruit over pulse 0, pulses 0 to 19, the late half of pulse 2, pulse 1, and pulses 30 to 49), and six descriptors at once, so that a window sits in every entry of a full queue, on a reply that a second reply from close by overlaps weakly.
+     - interface, section First revision: pulse window, and specification, section Screening. S1, S4, S6
+     - every report exact. The generator first checks the planned counts on all 15 baselines, the unsolved and unrefined report of a fully blocked reply, and that every wrong reading of the window changes some report
+   * - eco1_workload, eco1_tables
+     - the workload and tables runs with a window in every descriptor, three quarters of them valid (up to 24 pulses, 8 in tables) and the rest with VALID low and random other bits, from a generator of their own, so that the rest of each run is the base run's
+     - interface, section Reports
+     - as for workload and tables: capacity, latency, no overrun, every report exact
+   * - eco2_disable
+     - One reply for each setting (none, each element alone, elements 0 and 5, 1 and 4, five and all six, none again) on a 2 by 3 array at 0.45 wavelength. Its elements have phase faults of their own, so that every setting gives a direction of its own, and the first reply has an echo on element 5 over the late halves of the preamble. Each write carries bits 31:6, is read back and is never followed by COMMIT. Then a write in mid-traffic, midway between two takes of six queued replies, 24 writes swept across a reply's take one core cycle apart, and an overrun while elements are disabled.
+     - interface, section Second revision: element disable, and specification, section Solver
+     - every report exact, or for the swept writes one of the two outcomes, with both seen in the run, and every read exact. The generator first checks that every wrong use of the register, and every mix of old and new bits in the sweep, changes some report
+   * - eco2_calibration
+     - tight validations with every element enabled, with element 3 disabled, with element 5 disabled and again with none, and a reply solved with element 3 disabled that waits for its position while the register moves on to element 5. Every offset is read after each step.
+     - specification, section Solver, Second revision: element disable
+     - every report and offset exact. The generator first checks that the disabled element's five offsets stay while others move, and that the held reply's update would differ with the register's new value
+   * - eco2_ahb
+     - the ahb run with ELEMENT_DISABLE as a register: written with all ones, bits 31:6 alone and patterns, read back, COMMIT without effect on it, kept through a fabric reset, ERROR during a core reset and 0 afterwards
+     - interface, section Second revision: element disable
+     - every read value and response exact
+   * - eco2_workload, eco2_tables
+     - the eco1 forms of workload and tables with element 4 disabled from the start, whose baselines are outside the reference mask
+     - interface, section Second revision: element disable
+     - as for workload and tables
+
+For every reply of eco1_window the generator also works out the report that a
+wrong reading of the window would give: the window ignored, FIRST or LAST one
+pulse off either way, FIRST above LAST taken as a range that wraps, a LAST
+beyond the reply taken as no window, bit 14 read as a bit of LAST, VALID
+ignored, a blocked first pulse that does not clear the baselines, and the
+window of another queue entry. It stops unless each of them changes at least
+one report of the run. eco2_disable does the same for the register ignored,
+its bits read for other elements, the degraded bit left to the counts alone,
+and an arrival time from the enabled baselines only.
+
+The run list of each revision, as the sign-off configuration of that revision
+gives it, is:
+
+========  =====================================================================
+Revision  Runs
+========  =====================================================================
+first     eco1_workload, phases, garbled, backpressure, eco1_tables,
+          calibration, ahb, resets, backtoback, eco1_window
+second    eco2_workload, phases, garbled, backpressure, eco2_tables,
+          calibration, eco2_ahb, resets, backtoback, eco1_window, eco2_disable,
+          eco2_calibration
+========  =====================================================================
+
+The forms of workload and tables with windows, and in the second revision
+with element 4 disabled as well, take the place of the base forms, because
+they keep all that the base forms check and the bench takes at most twelve
+runs. eco2_ahb takes the place of ahb, whose check that ELEMENT_DISABLE ignores
+writes no longer holds in the second revision.
+
+Against the base RTL every run of the late changes fails, as it should (for
+example ``eco1_window``: ``report mismatch: case eco1_window entry 0 tag 1
+field u expected 703 got 702``). The same runs built with ``--base-model``,
+the same stimulus with the base design's expectations, pass on the base RTL,
+which shows that their descriptors, positions, AHB operations and gates work
+on the design as it is. Run that way in the simulator of the sign-off flow,
+they take between 0.4 s (eco2_calibration) and 4.3 s (eco2_tables) each, and
+the first revision's whole list takes 18 s of simulation and the second's
+24 s. The runs against the RTL of the two revisions have not been made yet.
 
 Figures
 -------
@@ -324,6 +414,17 @@ the same, with that check taken out         ``calibration: slot 0 holds the newe
 the first expected v of backtoback plus 1   ``report mismatch: case backtoback entry 0 tag 1 field v
                                             expected 855 got 854``, then ``BENCH FAIL`` and exit
                                             status 1 (a copy of the case, read with ``+cases=``)
+the late changes' runs on the base RTL      ``eco2_disable``: ``AHB operation 28 (read 0x014): read
+                                            0x00000000, expected 0x00000001``, and report mismatches
+a report that matches neither outcome       ``report mismatch: case neither entry 29 matches neither
+                                            outcome: got tag 30 ... u -497 ...``
+both outcomes required, only one seen       ``the reports with two allowed outcomes took only one of
+                                            them (0 first, 24 second)``
+eco1_window without its VALID-low window    ``eco1_window: no report shows ['VALID ignored']``
+eco2_disable without phase faults           ``eco2_disable: a mix 010000 of 011000 and 000100 is not
+                                            seen``
+eco2_calibration, register changed early    ``eco2_calibration: the held update gives the same offsets
+                                            with the register's new value``
 ==========================================  ===========================================================
 
 The three plusargs exist only to show that these checks can fail. The unit
@@ -335,7 +436,8 @@ Running
 
 The runs are ``+test=workload``, ``phases``, ``garbled``, ``backpressure``,
 ``tables``, ``calibration``, ``ahb``, ``resets`` and ``backtoback``, each run
-from the project's root. ``+verbose`` prints every transfer and reset. The
+from the project's root. The two revisions run the lists of the section Runs
+of the late changes instead. ``+verbose`` prints every transfer and reset. The
 simulator needs the SRAM model of the PDK with ``FUNCTIONAL`` defined. All
 nine runs take about 16 s together in the simulator of the sign-off flow and
 pass in the team's four-state simulator as well. Both simulators were run with
@@ -427,5 +529,11 @@ Limits
   simulator exits with status 1. A run that passes prints ``BENCH PASS`` and
   exits with status 0. Sign-off still judges the last line, and a script that
   runs the bench may use either.
-* Only the pulse-window change has expectations. The element-disable change
-  has none yet.
+* The runs of the two late changes have been run against the base RTL only,
+  where they fail as they should, and with the base model's expectations,
+  where they pass. Their runs against the changed RTL are still to be made.
+* A write of ELEMENT_DISABLE is swept across a reply's take around the take
+  that the base RTL shows (259 core cycles after an idle block accepts a short
+  reply's descriptor, and 8 cycles from a write's gate to the register
+  file). A revision that moved the take by more than about 10 cycles would
+  show one outcome only, and the run would fail on that check.

@@ -197,7 +197,9 @@ the ``dsc_age`` input path. ``dsc_ready`` is registered, high when the queue
 is not full and low while the core is in reset. An entry stays in the queue
 while its reply is being read, because the sequencer fetches the bits from
 it, and is released after the last read or at the overrun decision.
-``dsc_reserved`` is not read in the base design.
+``dsc_reserved`` is not read in the base design. From the first revision
+each entry also keeps the descriptor's pulse window (section Screening,
+First revision: pulse window).
 
 ``LANES`` follows from a queue calculation (``model/queue.py``). Long replies
 arrive at random at 150,000 per second and each holds the correlator for a
@@ -234,8 +236,9 @@ and moves the window from pulse to pulse by a word step of 4, 10 or 4 words in
 the preamble, 14 or 16 words to the first data pulse, and then
 ``4 + 2 (b_i - b_{i+1})`` words. Each read is followed by its pulse token
 (``pt_valid``, ``pt_first``, ``pt_last``, ``pt_pre`` and ``pt_allow``, which
-is high), ``RING_LAT + PAIR_LAT`` = 11 cycles after the ``rd_en`` cycle, so
-that it arrives with the pair correlators' ``pp_valid`` for that pulse.
+is high in the base design), ``RING_LAT + PAIR_LAT`` = 11 cycles after the
+``rd_en`` cycle, so that it arrives with the pair correlators' ``pp_valid``
+for that pulse.
 
 When no reply is waiting to be taken (``rep_valid`` low, or ``rep_taken``
 high) and the queue holds a descriptor, the sequencer takes the head entry

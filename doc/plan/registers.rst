@@ -28,7 +28,9 @@ Offset                  Name                   Access    Reset           Fields
 0x00C                   IRQ_STATUS             RW1C      0               bit 0 overrun reported, 1 position dropped,
                                                                          2 position timeout, 3 calibration updated
 0x010                   IRQ_ENABLE             RW        0               bits 3:0, one per IRQ_STATUS bit
-0x014                   ELEMENT_DISABLE        reserved  0               reads 0, writes ignored
+0x014                   ELEMENT_DISABLE        RW        0               bits 5:0, bit e disables element e (second
+                                                                         revision, reserved before: reads 0, writes
+                                                                         ignored)
 0x018                   TAN_LIMIT              RW, S     148             bits 7:0, tangent of the allowed phase error
                                                                          in 1/256 (148 is 30 degrees)
 0x01C                   N_MIN                  RW, S     8               bits 6:0, accepted pulses for baseline weight 1
@@ -52,12 +54,14 @@ Offset                  Name                   Access    Reset           Fields
 
 S marks a shadowed register. Every other word offset from 0x000 to 0xFFC reads
 0 and ignores writes, and the transfer ends with OKAY, as does a write to a
-read-only register. ELEMENT_DISABLE is kept free for a 6-bit element-disable
-register in a later revision.
+read-only register. ELEMENT_DISABLE is reserved in the base design and the
+first revision, and becomes a register in the second revision. It is not
+shadowed, so a write takes effect without COMMIT, and COMMIT leaves it as it
+is.
 
 A core reset returns both copies of every shadowed register, IRQ_STATUS,
-IRQ_ENABLE and the counters to their reset values. A fabric reset leaves the
-registers as they are.
+IRQ_ENABLE, ELEMENT_DISABLE and the counters to their reset values. A fabric
+reset leaves the registers as they are.
 
 The active copies drive the configuration outputs below. Element e of
 ``cfg_elem_pos`` is in bits 32e+31:32e, ``cfg_sc_pos`` holds x in bits 23:0, y
@@ -77,7 +81,11 @@ TIGHT_WINDOW        ``cfg_tight_window``      16
 ELEM_POS 0-5        ``cfg_elem_pos``          192
 SC_POS_X, _Y, _Z    ``cfg_sc_pos``            72
 ATTITUDE 0-8        ``cfg_attitude``          144
+ELEMENT_DISABLE     ``cfg_element_disable``   6
 ==================  ========================  =====
+
+``cfg_element_disable`` is the register itself (second revision only), which
+changes at the clock edge that ends the cycle of its write access.
 
 CAL_OFFSET is not shadowed. A read returns the solver's current offset
 (``cal_offset``), and a write goes to the solver at once. ``cal_wr_valid`` is
@@ -279,3 +287,17 @@ write registers and the read data register load through their own
 ``clock_gate``, enabled by their write, COMMIT, event, calibration write or
 access. The gates open in scan shift through ``scan_en``. The bridge has no
 clock gates because it has no ``scan_en`` port and only about 170 flops.
+
+Second revision: element disable
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second revision turns the reserved word at 0x014 into ELEMENT_DISABLE.
+The register file holds six flops for it, reset by the core reset like
+IRQ_ENABLE and loaded at the end of the cycle of a write access, with no
+shadow copy. Bits 31:6 of the write data are dropped, and a read returns the
+six flops in bits 5:0 with zeros above. The flops drive
+``cfg_element_disable``, which the solver reads once for each reply (section
+Solver, Second revision: element disable). Accesses reach the register file
+one at a time and no event changes the register, so nothing else can meet a
+write to it in the register file. The only order that matters is that of a
+write and the solver's take of a reply, which the solver's section fixes.

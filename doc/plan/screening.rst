@@ -203,10 +203,45 @@ stage that loads them and have no reset.
 Pulse filter
 ^^^^^^^^^^^^
 
-``pt_allow`` is high for every pulse in the base design. The planned pulse
-window drives it low for a range of pulse indices on all baselines at once.
-Because the filter gates seeding as well as the test, a window over the
-preamble simply moves the seed to the first allowed pulse, and a window over
-the whole reply leaves every baseline at n = 0. In the model, the helper
-``window_allow`` gives the filter of a window from its first and last
-blocked pulse.
+``pt_allow`` is high for every pulse in the base design. It gates the update
+of a pulse on all baselines at once, seeding included (rule 2), while the
+clearing at ``pt_first`` (rule 1) does not depend on it.
+
+First revision: pulse window
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first revision drives ``pt_allow`` from the descriptor's pulse window.
+The field, the numbering of the pulses and which pulses a window blocks are
+given in the interface document (Angle-of-arrival validator: interface,
+section First revision: pulse window). The sequencer stores FIRST, LAST and
+VALID in the descriptor's queue entry when the descriptor is accepted, 15
+flops an entry, and for the pulse with index p of the entry's reply it
+issues
+
+.. code-block:: text
+
+   pt_allow = not (VALID and FIRST <= p and p <= LAST)
+
+with p counted from 0 at the reply's first pulse. Since p ends at the reply's
+last pulse, a FIRST beyond it blocks nothing and a LAST beyond it blocks
+through the last pulse, and no p lies in a window whose FIRST is above its
+LAST. Screening itself is unchanged, and the filter acts by rules 1 to 3:
+
+* A window over the preamble moves the seed to the first allowed pulse. On a
+  clean long reply, pulses 0 to 5 blocked leave n = 110, and E_acc and L_acc
+  stay 0, so the solver reports the unrefined start.
+* A window over pulse 0 alone still clears every baseline at pulse 0, and
+  pulse 1 seeds.
+* A window over every pulse leaves every baseline cleared with n = 0, S = 0
+  and no half sums. Every weight is then 0, the reply is unsolved and
+  degraded, and its arrival time has f = 0. Nothing of the previous reply
+  survives, because rule 1 does not wait for an allowed pulse.
+* Garbled pulses outside the window are handled as in the base design, so
+  the worked examples above still hold for the pulses that the window leaves.
+  Fruit over pulses 0 to 19 with a window over exactly those pulses leaves
+  n = 96 instead of 90, because pulse 20 seeds.
+
+Blocked pulses are read and correlated as before and only their update is
+skipped, so the reply's timing and the solver's take do not change. In the
+model, ``window_filter`` gives the filter of a reply from its
+``dsc_reserved`` word.

@@ -312,6 +312,34 @@ cycle after the take, ``cfg_elem_pos`` and ``cfg_ref_mask`` in every pass,
 and ``cfg_cal_gain`` at each offset write. A change while a reply is in the
 solver therefore takes effect part way through that reply.
 
+Second revision: element disable
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The second revision gives the weights one more condition. Baseline b, which
+joins elements a and c, has w_b = 1 only when n_b >= ``cfg_n_min`` and
+neither bit a nor bit c of ``cfg_element_disable`` is set. Disabling element 4,
+for instance, sets the weights of baselines 3, 7, 10, 12 and 14, the pairs
+(0,4), (1,4), (2,4), (3,4) and (4,5), to 0. Everything else follows from the
+weights as they are formed in the base design:
+
+* a disabled baseline is left out of the coarse and the fine set,
+* ``dir_degraded`` is set, since a weight is 0,
+* the slot keeps the reply's weights, so a later update of that slot leaves
+  the disabled baselines' offsets unchanged and moves the others as before,
+* a system that the remaining weights leave singular, or with a failed R'
+  test, gives ``DIR_UNSOLVED`` (all six or five elements disabled leave no
+  baseline at all),
+* the arrival time still uses E_b and L_b of all 15 baselines, weighted or not,
+* an overrun reply keeps ``dir_degraded`` at 0.
+
+The solver reads ``cfg_element_disable`` once for each reply, in cycle T+1
+after ``rep_taken``, where it stores the weights in the slot and forms the
+degraded bit, and uses that one value for the whole reply. A write that the
+register file has completed by the end of cycle T therefore applies to the
+reply taken in T, and a later one applies from the next reply on. A change
+during a reply's solve or while its slot waits for the validator does not
+touch that reply. The register adds no cycle to the sequence above.
+
 Size
 ^^^^
 
