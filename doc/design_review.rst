@@ -55,7 +55,7 @@ First review
      - Each baseline has a seeded bit. The first allowed pulse seeds, and
        the pulse filter gates the whole update enable.
      - model cases with windows over the preamble, the data and the last
-       pulse (base: model only)
+       pulse; run ``eco1_window`` of the first revision
    * - R5
      - A descriptor queue entry fills its clock leaves, so the pulse window
        of the first late change finds no free sink slot on a frozen tree.
@@ -155,7 +155,8 @@ Second review
      - high
      - Every baseline's state, n included, is cleared at the first pulse of
        each reply in the base design, so an unseeded baseline has weight 0.
-     - run ``garbled`` (base); model case with a window over all pulses
+     - run ``garbled`` (base); run ``eco1_window`` of the first revision
+       (a window over every pulse of a reply)
    * - S5
      - Four positions accepted in successive cycles each need about 20
        products, so the fourth report misses the 40-cycle latency.
