@@ -10,7 +10,19 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
+# A route that leaves no congestion markers writes no report, or else writes
+# the markers of an earlier route still in the database (such as the
+# placement's estimate) as its own. Old markers and reports go before each
+# route.
+set congestion_report $reports/global_route_congestion.rpt
+proc clear_congestion {report} {
+  file delete -force $report
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} { odb::dbMarkerCategory_destroy $markers }
+}
+
+clear_congestion $congestion_report
+global_route -congestion_report_file $congestion_report -verbose
 estimate_parasitics -global_routing
 
 # Repairs move and add cells, whose nets are routed again at the end.
@@ -22,7 +34,13 @@ repair_timing -hold -hold_margin $hold_margin
 # Buffers from the timing repair can load their nets past the limits again.
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
+clear_congestion $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+if {![file exists $congestion_report]} {
+  set channel [open $congestion_report w]
+  puts $channel "no congestion markers"
+  close $channel
+}
 
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_placement

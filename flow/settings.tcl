@@ -28,6 +28,11 @@ set macro_strap_pitch 12.0
 
 # Placement
 set place_density 0.60
+# Highest density in percent that global placement gives a macro channel,
+# whose own cells take about 25%, and a lane along each bank's inner edge.
+set channel_density 70
+set bank_lane 50.0
+set bank_lane_density 20
 set xbus_band 40.0
 set signal_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}

@@ -4,8 +4,9 @@ Runs
 Every run of the layout flow that decided something, newest last. Slack is
 sign-off's on extracted wires at the slow corner (setup) and the worst corner
 (hold) where a sign-off timing run was made, else the flow's own. Overflow is
-global routing's tracks over the adjusted capacity (no edge was short of
-tracks in any run listed). Area is the standard-cell and macro area over the
+global routing's tracks over the adjusted capacity after the stage's first
+route (no edge was short of tracks in any run listed but
+channel-blockage-kept). Area is the standard-cell and macro area over the
 core.
 
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
@@ -23,6 +24,11 @@ corridor-40                     GDS             +0.40     0          +0.07     6
 signoff-d589ab2                 GDS             +0.151    0          +0.058    6         0       4.47 mm2, 59%
 signoff-0e36282                 GDS             +0.376    0          +0.070    47        0       4.46 mm2, 59%
 signoff-60bf36a                 GDS             +0.376    0          +0.070    47        0       4.46 mm2, 59%
+overflow-base                   GDS             +0.62     0          +0.08     47        0       4.46 mm2, 59%
+channel-blockage-kept           global route    \         \          \         21,030    \       \
+channel-blockage-60             global route    +0.31     0          +0.07     5         \       \
+inner-lane-40                   global route    +0.28     0          +0.08     1         \       \
+overflow                        GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
 ``signoff.csv`` holds the main figures of the last whole run, written by
@@ -41,3 +47,4 @@ working tree just before it, and their databases are not kept.
 .. include:: corridor-40.rst
 .. include:: signoff-d589ab2.rst
 .. include:: signoff-0e36282.rst
+.. include:: overflow.rst
