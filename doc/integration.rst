@@ -9,27 +9,84 @@ validator: interface).
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into
-``build/aoa/views/``. Nothing of it is committed.
+``make views`` builds every view of the block from its routed database into
+``build/aoa/views/``. The scripts take the database and the output folder
+from the environment, so each late change gets its own set from its own
+routed database. Nothing of it is committed.
 
-=============================  ===============================================
-File                           Content
-=============================  ===============================================
-``aoa.gds``                    layout, with the kit's cells and macros merged
-``aoa.lef``                    abstract with pins and obstructions
-``aoa_slow.lib``               timing model at 1.08 V, 125 C
-``aoa_typ.lib``                timing model at 1.20 V, 25 C
-``aoa_fast.lib``               timing model at 1.32 V, -40 C
-``aoa_CORNER.spef``            extracted parasitics per corner
-``aoa.v``                      routed netlist with scan chains, fill removed
-``func.sdc``, ``shift.sdc``     constraints per mode (both source ``aoa.sdc``)
-``aoa_pins.txt``               outline and pin order per edge
-=============================  ===============================================
+====================================  ===============================================
+File                                  Content
+====================================  ===============================================
+``aoa.gds``                           layout, with the kit's cells and macros merged
+``aoa.lef``                           abstract with pins, obstructions and antenna
+                                      figures
+``aoa_slow.lib``                      timing model at 1.08 V, 125 C
+``aoa_typ.lib``                       timing model at 1.20 V, 25 C
+``aoa_fast.lib``                      timing model at 1.32 V, -40 C
+``aoa_CORNER.spef``                   extracted parasitics per corner
+``aoa.v``                             routed netlist with scan chains, fill removed
+``aoa_func.sdc``, ``aoa_shift.sdc``   constraints per mode, plain SDC
+``aoa_pins.txt``                      outline and pin order per edge
+``reports/``                          setup at slow and hold at fast for each mode,
+                                      timed from these files alone
+====================================  ===============================================
+
+Constraints and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two SDC files are written by ``write_sdc`` from the routed database with
+the clock tree built and all three corners loaded. They hold the clocks,
+case analysis, uncertainties, derates, exceptions, port drivers and loads of
+the sign-off constraints, and every port budget already counts from the mean
+clock arrival: it is written against the clock pin of the one register that
+lies nearest that mean at every corner (``-reference_pin``). They source no
+other file and need no procedure of their own, so any SDC reader takes them
+with the netlist. Note that the sg13g2_buf_4 drivers and 20 fF loads are
+those that the block was signed off with, not the chip's.
+
+The SPEF files come from the same extraction as sign-off's. The kit's
+extraction rules are nominal, and sign-off takes their capacitance times
+1.12 at the slow corner and times 0.88 at the fast one. Each file carries
+its factor in the capacitance unit (``*C_UNIT 1.12 PF`` in
+``aoa_slow.spef``), so a reader must honour that unit. Timed from these
+files alone, every setup endpoint at the slow corner and every hold endpoint
+at the fast one, in both modes, came within 1 ps of sign-off's slack on the
+same database (run record views-sdc).
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a session of its own with only that corner
-loaded, so that the fast model does not carry the slow clock-to-output.
-Path exceptions with ``-through`` or ``-to`` are not carried into the models,
-so a model can be tighter than the block.
+loaded, so that the fast model does not carry the slow clock-to-output. The
+functional constraints are read without their port drivers and loads, so
+that neither enters a boundary arc. Setup and hold values count from the
+clock edge at the block's ``core_clk`` or ``fabric_clk`` pin, so they hold
+the block's clock insertion delay. For example, ``dsc_tag[0]`` must be held
+for 1.71 ns after the edge at the pin at the slow corner, because the
+capturing register sees the edge about 2.6 ns later. The insertion delay is
+also given as minimum and maximum clock tree path arcs on both clock pins.
+The check values include the block's 5% derates. The clock-to-output delays
+do not, because the chip's timer derates the model's arcs like those of any
+cell. Uncertainty is left to the chip. Path exceptions with ``-through`` or
+``-to`` are not carried into the models, so a model can be tighter than the
+block. Against the block's own timing of the same paths, boundary arcs at
+every corner agreed within 4 ps (run record views-models).
+
+Abstract
+~~~~~~~~
+
+The chip's antenna check sees only what the abstract states at each pin.
+Every input pin that reaches a cell carries ``ANTENNAMODEL OXIDE1`` and
+``ANTENNAGATEAREA`` with the gate area of all cell inputs on its net, which
+is the port buffer or a hold delay cell (0.18 um2 for a sg13g2_buf_1). Every
+output pin carries ``ANTENNADIFFAREA`` with the diffusion area of its
+driver, and the 13 inputs that have an antenna diode carry the diode's as
+well. The abstract writer puts these lines in itself, so none is added
+afterwards. ``scripts/lef_antenna.tcl`` checks each pin's figures against
+the routed database and the kit's cell LEFs, and checks that the abstract
+reads after the technology LEF without a warning. It fails the views on any
+difference. The 16 ``dsc_reserved`` inputs and ``ahb_htrans[0]`` reach no
+cell in the base design and carry no antenna figure.
 
 Outline and pins
 ----------------

@@ -1,6 +1,6 @@
-# Hand-off views of the routed block for one corner: Liberty and SPEF, and
-# at the slow corner also the abstract LEF. One corner a session, since a
-# timing model written with several corners loaded takes the slow corner's
+# Hand-off views of a routed revision at one corner: the timing model, and at
+# the slow corner also the abstract LEF. One corner a session, since a timing
+# model written with several corners loaded takes the slow corner's
 # clock-to-output for all of them.
 
 set kit $::env(KIT)
@@ -22,16 +22,26 @@ read_liberty $kit/lib/$standard_cells($corner).lib
 read_liberty $kit/lib/$macros($corner).lib
 read_db $results/final.odb
 
-# functional constraints with the tree built
+# extracted wires of this corner
+read_spef $views/aoa_$corner.spef
+
+# functional constraints with the tree built, without port drivers and loads
+# The sign-off constraints drive every input with a buffer and load every
+# output. A model writer that folds them into the boundary arcs makes hold at
+# the chip top look better than it is, so set_driving_cell and set_load are
+# skipped while the constraints are read.
 set ::clock_tree_built 1
-source $kit/setRC.tcl
+rename set_driving_cell sign_off_driving_cell
+rename set_load sign_off_load
+proc set_driving_cell {args} {}
+proc set_load {args} {}
 read_sdc constraints/func.sdc
+rename set_driving_cell {}
+rename set_load {}
+rename sign_off_driving_cell set_driving_cell
+rename sign_off_load set_load
 set_propagated_clock [all_clocks]
 
-# extracted wires
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $views/aoa_$corner.spef
-read_spef $views/aoa_$corner.spef
 write_timing_model -library_name aoa_$corner $views/aoa_$corner.lib
 
 if {$corner eq "slow"} {
