@@ -143,9 +143,22 @@ data registers, the hold delay cells and the tie cells. Channels of 80 um
 overflowed global routing by about 14,000 tracks at their mouths, and 110 um
 brought that to 173 tracks over the adjusted capacity, all on edges that
 still had free tracks. With 30 um corridors the capture's sample wires to
-the west bank's channels overflowed the corridor by up to 3 tracks an edge;
-40 um corridors leave about 6 tracks over the adjusted capacity, 1 or 2 an
-edge at the banks' inner channel mouths, none short of real tracks.
+the west bank's channels overflowed the corridor by up to 3 tracks an edge,
+so the corridors are 40 um.
+
+A channel's own cells fill only about a quarter of it. Left open during
+global placement, the channels filled to the placement density with the
+aligners, the bank's pair units and the capture's sample words, whose wires
+then took the Metal3 and Metal5 tracks that the read data needs at the
+channel mouths (47 tracks over the adjusted capacity on the layout of the
+first sign-off). During global placement alone each macro's own cells (the
+registers and ties on its signal pins, and the clock gates that feed only
+those registers) are therefore held to the channel that its pins face, a
+partial blockage keeps every channel below 70% density, and a lane of 50 um
+at 20% runs along each bank's inner edge, where a TopMetal1 strap leaves 9
+of 22 vertical tracks. Global routing then ends with no overflow. The
+blockages and regions are removed before legalization, which would take a
+partial blockage for a full one.
 
 Pins follow the interfaces: samples and the test pins on the west edge below
 the bank, descriptors, positions and ``xbus_in`` on the north edge, reports
