@@ -17,7 +17,7 @@ SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/load.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan grid place route gds placed-def early equiv equiv-routed \
-        check-floorplan picture power-sources signoff clean FORCE \
+        check-floorplan picture placement-picture power-sources signoff signoff-base signoff-eco1 signoff-eco2 clean FORCE \
         xcheck scan-shift clock-report selftest ci views
 all: gds
 
@@ -118,20 +118,121 @@ placed-def: $(RESULTS)/placed.def
 route: $(RESULTS)/route_repair.odb
 gds: $(RESULTS)/final.gds
 
-# hand-off views: GDS, abstract LEF, Liberty and SPEF per corner, netlist, SDC
-VIEWS := $(OUT)/views
-$(STAMPS)/views: $(RESULTS)/final.odb flow/views.tcl $(SDC) FORCE
-	$(stamp)
-$(VIEWS)/aoa.lef: $(STAMPS)/views $(RESULTS)/final.gds
-	@mkdir -p $(VIEWS)
+# hand-off views of one routed revision: GDS, abstract LEF, Liberty and SPEF
+# per corner, netlist, plain SDC per mode, pin order, and timing from the
+# views alone
+# $(call views_rules,REVISION,RESULTS): views in build/REVISION/views
+VIEW_SCRIPTS := flow/views_spef.tcl flow/views.tcl flow/views_sdc.tcl scripts/views_timing.tcl \
+                scripts/lef_antenna.tcl scripts/pin_order.py
+define views_rules
+build/$(1)/stamps/views: $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.gds $(VIEW_SCRIPTS) $(SDC) FORCE
+	$$(stamp)
+build/$(1)/views/aoa.lef: build/$(1)/stamps/views
+	@mkdir -p build/$(1)/views/logs
+	RESULTS=$(2) VIEWS=build/$(1)/views openroad -no_splash -threads $$(THREADS) -exit flow/views_spef.tcl \
+	  > build/$(1)/views/logs/spef.log 2>&1 || { tail -20 build/$(1)/views/logs/spef.log; exit 1; }
 	for corner in slow typ fast; do \
-	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || exit 1; \
+	  RESULTS=$(2) VIEWS=build/$(1)/views VIEW_CORNER=$$$$corner $$(LAYOUT) flow/views.tcl \
+	    > build/$(1)/views/logs/views_$$$$corner.log 2>&1 || { tail -20 build/$(1)/views/logs/views_$$$$corner.log; exit 1; }; \
 	done
-	cp $(RESULTS)/final.gds $(VIEWS)/aoa.gds
-	cp $(RESULTS)/final.v $(VIEWS)/aoa.v
-	cp constraints/func.sdc constraints/shift.sdc constraints/aoa.sdc $(VIEWS)/
-	python3 scripts/pin_order.py $(RESULTS)/final.def $(VIEWS)/aoa_pins.txt
-views: $(VIEWS)/aoa.lef
+	for mode in func shift; do \
+	  RESULTS=$(2) VIEWS=build/$(1)/views VIEW_MODE=$$$$mode $$(LAYOUT) flow/views_sdc.tcl \
+	    > build/$(1)/views/logs/sdc_$$$$mode.log 2>&1 || { tail -20 build/$(1)/views/logs/sdc_$$$$mode.log; exit 1; }; \
+	done
+	cp $(2)/final.gds build/$(1)/views/aoa.gds
+	cp $(2)/final.v build/$(1)/views/aoa.v
+	python3 scripts/pin_order.py $(2)/final.def build/$(1)/views/aoa_pins.txt
+	for check in func:slow func:fast shift:slow shift:fast; do \
+	  log=build/$(1)/views/logs/timing_$$$${check%:*}_$$$${check#*:}.log; \
+	  VIEWS=build/$(1)/views VIEW_MODE=$$$${check%:*} VIEW_CORNER=$$$${check#*:} sta -no_splash -exit scripts/views_timing.tcl \
+	    > $$$$log 2>&1 || { tail -20 $$$$log; exit 1; }; \
+	  tail -1 $$$$log; \
+	done
+	RESULTS=$(2) VIEWS=build/$(1)/views $$(CHECK) scripts/lef_antenna.tcl > build/$(1)/views/logs/antenna.log 2>&1 \
+	  || { tail -20 build/$(1)/views/logs/antenna.log; exit 1; }
+	@tail -2 build/$(1)/views/logs/antenna.log
+views-$(1): build/$(1)/views/aoa.lef
+endef
+$(eval $(call views_rules,aoa,$(RESULTS)))
+$(eval $(call views_rules,eco1,build/eco1/results))
+$(eval $(call views_rules,eco2,build/eco2/results))
+views: views-aoa views-eco1 views-eco2
+.PHONY: views-aoa views-eco1 views-eco2
+
+# late changes
+# Each revision is a copy of the sources with its patches applied (the second
+# revision's on top of the first's), synthesized with the base's script, and
+# a script on the previous revision's routed database.
+ECO_SOURCES := $(RTL) $(wildcard model/*.py model/aoa/*.py tb/*.sv tests/cases/*.hex) design.json \
+               scripts/eco_sources.sh
+ECO_LAYOUT := eco/lib.tcl eco/stage.tcl $(COMMON) flow/fill.tcl $(SDC)
+
+# $(call eco_rules,REVISION,PATCH_FOLDERS,PREVIOUS_RESULTS)
+define eco_rules
+$(1)_OUT := build/$(1)
+$(1)_RESULTS := build/$(1)/results
+$(1)_REPORTS := build/$(1)/reports
+$(1)_LOGS := build/$(1)/logs
+
+build/$(1)/stamps/src: $(ECO_SOURCES) $(foreach folder,$(2),$(wildcard $(folder)/*.patch)) FORCE
+	$$(stamp)
+build/$(1)/design.json: build/$(1)/stamps/src
+	scripts/eco_sources.sh build/$(1) $(2)
+
+build/$(1)/stamps/synth: build/$(1)/design.json $(SDC) tools/synth.tcl FORCE
+	$$(stamp)
+build/$(1)/results/synth.v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/results build/$(1)/reports build/$(1)/logs
+	rm -rf build/$(1)/results/stages
+	$$(SYNTHESIS) $$@ build/$(1)/results/stages build/$(1)/reports \
+	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))') \
+	  > build/$(1)/logs/synth.log 2>&1 || { tail -20 build/$(1)/logs/synth.log; exit 1; }
+	@head -4 build/$(1)/reports/synth_results.txt
+build/$(1)/results/synth.v: LOGS = build/$(1)/logs
+
+build/$(1)/results/cones.tcl: build/$(1)/results/synth.v $(3)/synth.v eco/$(1)/registers.txt eco/cone.py
+	python3 eco/cone.py build/$(1)/results/synth.v $(3)/synth.v \
+	  $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --registers eco/$(1)/registers.txt --prefix $(1) --out $$@
+
+build/$(1)/stamps/eco: $(3)/final.odb build/$(1)/results/cones.tcl eco/$(1)/edits.tcl $(ECO_LAYOUT) FORCE
+	$$(stamp)
+build/$(1)/results/final.odb: build/$(1)/stamps/eco
+	@mkdir -p build/$(1)/results build/$(1)/reports build/$(1)/logs
+	ECO_START=$(3)/final.odb ECO_EDITS=eco/$(1)/edits.tcl ECO_CONES=build/$(1)/results/cones.tcl \
+	  ECO_RESULTS=build/$(1)/results ECO_REPORTS=build/$(1)/reports \
+	  $$(LAYOUT) eco/stage.tcl > build/$(1)/logs/eco.log 2>&1 || { tail -20 build/$(1)/logs/eco.log; exit 1; }
+build/$(1)/results/final.def build/$(1)/results/final.v: build/$(1)/results/final.odb
+
+build/$(1)/stamps/gds: build/$(1)/results/final.def flow/gds.py FORCE
+	$$(stamp)
+build/$(1)/results/final.gds: build/$(1)/stamps/gds
+	$$(PYTHON_EXE) flow/gds.py $$(KIT) build/$(1)/results/final.def $$@ > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+
+$(1): build/$(1)/results/final.gds
+
+# the routed netlist against the changed RTL, in two proofs
+equiv-$(1): build/$(1)/results/final.v
+	$$(EQUIVALENCE) build/$(1)/equiv/synth build/$(1)/results/synth.v build/$(1)/results/stages unstitched \
+	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')
+	$$(EQUIVALENCE_GATES) build/$(1)/equiv/final build/$(1)/results/synth.v build/$(1)/results/final.v
+
+# macros, supply wires, outline and pins against the previous revision
+check-frozen-$(1): build/$(1)/results/final.odb
+	FROZEN_START=$(3)/final.odb FROZEN_FINAL=build/$(1)/results/final.odb $$(CHECK) scripts/check_frozen.tcl
+
+# own checks on the revision's layout
+checks-$(1): build/$(1)/results/final.gds
+	scripts/xcheck.sh build/$(1)/src
+	RESULTS=build/$(1)/results SCAN_WORK=build/$(1)/checks/scan_shift scripts/scan_shift.sh build/$(1)/results/final.v
+	CHECK_DB=build/$(1)/results/final.odb $$(CHECK) scripts/clock_report.tcl
+	CHECK_DB=build/$(1)/results/final.odb $$(LAYOUT) scripts/check_floorplan.tcl
+	FROZEN_START=$(3)/final.odb FROZEN_FINAL=build/$(1)/results/final.odb $$(CHECK) scripts/check_frozen.tcl
+endef
+
+$(eval $(call eco_rules,eco1,eco/eco1,$(RESULTS)))
+$(eval $(call eco_rules,eco2,eco/eco1 eco/eco2,build/eco1/results))
+.PHONY: eco1 eco2 equiv-eco1 equiv-eco2 check-frozen-eco1 check-frozen-eco2 checks-eco1 checks-eco2
 
 # checks
 early: $(RESULTS)/placed.def
@@ -153,14 +254,35 @@ picture: $(RESULTS)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/placed.def IMAGE=$(REPORTS)/placed.png \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+# placement by unit, for the run records
+placement-picture: $(RESULTS)/final.def
+	$(PYTHON_EXE) scripts/picture_units.py $(KIT) $(RESULTS)/final.def runs/placement.png > $(LOGS)/placement_picture.log 2>&1 || { tail -20 $(LOGS)/placement_picture.log; exit 1; }
+
 power-sources: $(RESULTS)/grid.odb
 	$(LAYOUT) scripts/power_sources.tcl
 
-signoff: $(RESULTS)/final.gds views
-	signoff run signoff/aoa.toml
+# Whole sign-off of the base and both revisions, each with the project's own
+# checks. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+signoff: signoff-base signoff-eco1 signoff-eco2
+
+signoff-base: $(RESULTS)/final.gds views-aoa
+	signoff run signoff/aoa.toml $(SIGNOFF_FLAGS)
 	scripts/xcheck.sh
 	scripts/scan_shift.sh $(RESULTS)/final.v
 	$(CHECK) scripts/clock_report.tcl
+	$(LAYOUT) scripts/check_floorplan.tcl
+	scripts/check_routed.sh
+	scripts/check_overflow.sh
+	$(MAKE) equiv-routed
+
+signoff-eco1: eco1 views-eco1
+	signoff run signoff/aoa_eco1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) checks-eco1 equiv-eco1
+
+signoff-eco2: eco2 views-eco2
+	signoff run signoff/aoa_eco2.toml $(SIGNOFF_FLAGS)
+	$(MAKE) checks-eco2 equiv-eco2
 
 # own checks
 xcheck:

@@ -37,16 +37,30 @@ cases_current() {
   python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases
 }
 
+# a revision's generator writes exactly the cases that its patches hold
+revision_cases_current() {
+  local revision=$1
+  local copy=build/ci/cases_$revision
+  make "build/$revision/design.json" &&
+  rm -rf "$copy" && cp -r "build/$revision/src" "$copy" &&
+  (cd "$copy" && python3 model/gen_cases.py) &&
+  diff -r "build/$revision/src/tests/cases" "$copy/tests/cases"
+}
+
 # reference model
 for unit in front pairs screening solver validator regmap top; do
   check "model_$unit" python3 -m "model.aoa.$unit"
 done
 check model_queue python3 model/queue.py
 check cases_current cases_current
+check cases_eco1 revision_cases_current eco1
+check cases_eco2 revision_cases_current eco2
 
 # specification, bench, coverage and mutants
 check signoff_function verdict signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 check xcheck scripts/xcheck.sh
+check bench_eco1 verdict signoff run signoff/aoa_eco1.toml --only design,bench --out build/ci/bench_eco1
+check bench_eco2 verdict signoff run signoff/aoa_eco2.toml --only design,bench --out build/ci/bench_eco2
 
 # flow at full size through detailed routing, then its checks
 check flow make gds
@@ -58,6 +72,14 @@ check scan_shift make scan-shift
 check clock_report make clock-report
 check selftest scripts/selftest.sh
 check equiv_routed make equiv-routed
+
+# both late changes on the database just built, each proved equal to its RTL
+check eco1 make eco1
+check equiv_eco1 make equiv-eco1
+check frozen_eco1 make check-frozen-eco1
+check eco2 make eco2
+check equiv_eco2 make equiv-eco2
+check frozen_eco2 make check-frozen-eco2
 
 echo "$passed passed, $failed failed"
 echo "listed misses: $missed"

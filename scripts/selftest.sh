@@ -114,6 +114,16 @@ else
   failed=$((failed + 1))
 fi
 
+# frozen-layout check on a copy of the final database with one macro moved by one site
+if [ -f "$RESULTS/final.odb" ] && BAD_DB="$work/shifted.odb" tools/layout_run.sh tests/eco/shift_macro.tcl > "$work/shift.log" 2>&1; then
+  expect check_frozen "^macro +[0-9]+ objects, 1 only in the start" \
+    env FROZEN_START="$RESULTS/final.odb" FROZEN_FINAL="$work/shifted.odb" tools/layout_run.sh scripts/check_frozen.tcl
+else
+  tail -5 "$work/shift.log" 2>/dev/null
+  echo "FAIL check_frozen: no final database to change"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 if [ $failed -ne 0 ]; then
   echo "SELFTEST FAIL"

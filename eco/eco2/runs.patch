@@ -1,0 +1,26 @@
+diff --git a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -77,16 +77,18 @@
+   "seconds": 15,
+   "timescale": "1ns/1ps",
+   "plusargs": [
+-   "+test=eco1_workload",
++   "+test=eco2_workload",
+    "+test=phases",
+    "+test=garbled",
+    "+test=backpressure",
+-   "+test=eco1_tables",
++   "+test=eco2_tables",
+    "+test=calibration",
+-   "+test=ahb",
++   "+test=eco2_ahb",
+    "+test=resets",
+    "+test=backtoback",
+-   "+test=eco1_window"
++   "+test=eco1_window",
++   "+test=eco2_disable",
++   "+test=eco2_calibration"
+   ]
+  },
+  "spec": "doc/plan.rst",

@@ -1,0 +1,27 @@
+# Sign-off of the first late change (pulse window), on the base's routed database
+
+include = ["signoff/aoa.limits.toml", "signoff/aoa.power.toml", "signoff/aoa.common.toml"]
+name = "aoa-eco1"
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/results/synth.v"
+def = "build/eco1/results/final.def"
+gds = "build/eco1/results/final.gds"
+
+[[allow]]
+what = "unread_input"
+names = ["dsc_reserved[14]"]
+reason = "bit 14 of the pulse window field is unused"
+
+[frozen]
+start = "build/aoa/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = []
+reason = "the new registers are sinks of existing clock leaves"
+
+# at most 300 cells added or moved
+[[goal]]
+figure = "eco_disturbance"
+value = "cells_added + cells_moved"
+max = 300
