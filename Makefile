@@ -179,21 +179,34 @@ build/$(1)/stamps/src: $(ECO_SOURCES) $(foreach folder,$(2),$(wildcard $(folder)
 build/$(1)/design.json: build/$(1)/stamps/src
 	scripts/eco_sources.sh build/$(1) $(2)
 
+# A fresh synthesis of the changed RTL is the source of the copied cones.
 build/$(1)/stamps/synth: build/$(1)/design.json $(SDC) tools/synth.tcl FORCE
 	$$(stamp)
-build/$(1)/results/synth.v: build/$(1)/stamps/synth
+build/$(1)/results/changed.v: build/$(1)/stamps/synth
 	@mkdir -p build/$(1)/results build/$(1)/reports build/$(1)/logs
 	rm -rf build/$(1)/results/stages
 	$$(SYNTHESIS) $$@ build/$(1)/results/stages build/$(1)/reports \
 	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))') \
 	  > build/$(1)/logs/synth.log 2>&1 || { tail -20 build/$(1)/logs/synth.log; exit 1; }
 	@head -4 build/$(1)/reports/synth_results.txt
-build/$(1)/results/synth.v: LOGS = build/$(1)/logs
+build/$(1)/results/changed.v: LOGS = build/$(1)/logs
 
-build/$(1)/results/cones.tcl: build/$(1)/results/synth.v $(3)/synth.v eco/$(1)/registers.txt eco/cone.py
-	python3 eco/cone.py build/$(1)/results/synth.v $(3)/synth.v \
+build/$(1)/results/cones.tcl: build/$(1)/results/changed.v $(3)/synth.v eco/$(1)/registers.txt eco/cone.py
+	python3 eco/cone.py build/$(1)/results/changed.v $(3)/synth.v \
 	  $(KIT)/lef/sg13g2_stdcell.lef $(KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --registers eco/$(1)/registers.txt --prefix $(1) --out $$@
+
+# The revision's synthesized netlist is the previous one with the same edits,
+# proved equal to the changed RTL. A fresh synthesis restructures the
+# screening products, and its comparison with the routed netlist stays
+# undecided.
+build/$(1)/stamps/netlist: $(3)/synth.v build/$(1)/results/cones.tcl eco/$(1)/edits.tcl eco/lib.tcl eco/netlist.tcl FORCE
+	$$(stamp)
+build/$(1)/results/synth.v: build/$(1)/stamps/netlist
+	ECO_NETLIST_START=$(3)/synth.v ECO_EDITS=eco/$(1)/edits.tcl ECO_CONES=build/$(1)/results/cones.tcl \
+	  ECO_NETLIST=$$@ RESULTS=build/$(1)/results REPORTS=build/$(1)/reports \
+	  $$(LAYOUT) eco/netlist.tcl > build/$(1)/logs/netlist.log 2>&1 || { tail -20 build/$(1)/logs/netlist.log; exit 1; }
+	@tail -1 build/$(1)/logs/netlist.log
 
 build/$(1)/stamps/eco: $(3)/final.odb build/$(1)/results/cones.tcl eco/$(1)/edits.tcl $(ECO_LAYOUT) FORCE
 	$$(stamp)
@@ -209,11 +222,12 @@ build/$(1)/stamps/gds: build/$(1)/results/final.def flow/gds.py FORCE
 build/$(1)/results/final.gds: build/$(1)/stamps/gds
 	$$(PYTHON_EXE) flow/gds.py $$(KIT) build/$(1)/results/final.def $$@ > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
 
-$(1): build/$(1)/results/final.gds
+$(1): build/$(1)/results/final.gds build/$(1)/results/synth.v
 
-# the routed netlist against the changed RTL, in two proofs
-equiv-$(1): build/$(1)/results/final.v
-	$$(EQUIVALENCE) build/$(1)/equiv/synth build/$(1)/results/synth.v build/$(1)/results/stages unstitched \
+# The changed RTL against its own synthesis, whose cones the edits copy, and
+# the revision's netlist against its routed netlist.
+equiv-$(1): build/$(1)/results/final.v build/$(1)/results/synth.v
+	$$(EQUIVALENCE) build/$(1)/equiv/changed build/$(1)/results/changed.v build/$(1)/results/stages unstitched \
 	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')
 	$$(EQUIVALENCE_GATES) build/$(1)/equiv/final build/$(1)/results/synth.v build/$(1)/results/final.v
 
@@ -222,10 +236,10 @@ check-frozen-$(1): build/$(1)/results/final.odb
 	FROZEN_START=$(3)/final.odb FROZEN_FINAL=build/$(1)/results/final.odb $$(CHECK) scripts/check_frozen.tcl
 
 # own checks on the revision's layout
-checks-$(1): build/$(1)/results/final.gds
+checks-$(1): build/$(1)/results/final.gds build/$(1)/results/synth.v
 	scripts/xcheck.sh build/$(1)/src
 	RESULTS=build/$(1)/results SCAN_WORK=build/$(1)/checks/scan_shift scripts/scan_shift.sh build/$(1)/results/final.v
-	CHECK_DB=build/$(1)/results/final.odb $$(CHECK) scripts/clock_report.tcl
+	CHECK_DB=build/$(1)/results/final.odb CHECK_START_DB=$(RESULTS)/scan_swap.odb CLOCK_REGION_LIMIT=8 $$(CHECK) scripts/clock_report.tcl
 	CHECK_DB=build/$(1)/results/final.odb $$(LAYOUT) scripts/check_floorplan.tcl
 	FROZEN_START=$(3)/final.odb FROZEN_FINAL=build/$(1)/results/final.odb $$(CHECK) scripts/check_frozen.tcl
 endef
@@ -268,6 +282,7 @@ signoff: signoff-base signoff-eco1 signoff-eco2
 
 signoff-base: $(RESULTS)/final.gds views-aoa
 	signoff run signoff/aoa.toml $(SIGNOFF_FLAGS)
+	python3 scripts/views_ir.py build/signoff/aoa/report.json $(RESULTS)/final.def build/aoa/views/reports/ir_drop.txt
 	scripts/xcheck.sh
 	scripts/scan_shift.sh $(RESULTS)/final.v
 	$(CHECK) scripts/clock_report.tcl
@@ -278,10 +293,12 @@ signoff-base: $(RESULTS)/final.gds views-aoa
 
 signoff-eco1: eco1 views-eco1
 	signoff run signoff/aoa_eco1.toml $(SIGNOFF_FLAGS)
+	python3 scripts/views_ir.py build/signoff/aoa-eco1/report.json build/eco1/results/final.def build/eco1/views/reports/ir_drop.txt
 	$(MAKE) checks-eco1 equiv-eco1
 
 signoff-eco2: eco2 views-eco2
 	signoff run signoff/aoa_eco2.toml $(SIGNOFF_FLAGS)
+	python3 scripts/views_ir.py build/signoff/aoa-eco2/report.json build/eco2/results/final.def build/eco2/views/reports/ir_drop.txt
 	$(MAKE) checks-eco2 equiv-eco2
 
 # own checks

@@ -151,12 +151,15 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > 5} { fail "[$net getName] is routed on [[$shape getTechLayer] getName]"; break }
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 5} { fail "[$net getName] is routed on [$layer getName]"; break }
   }
 }
 

@@ -17,7 +17,7 @@ reason = "bit 14 of the pulse window field is unused"
 [frozen]
 start = "build/aoa/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
+except = ["u_pulse_sequencer.token[*][4]*", "u_pulse_sequencer.u_queue.g_entry[*].window*"]
 reason = "the new registers are sinks of existing clock leaves"
 
 # at most 300 cells added or moved

@@ -17,7 +17,7 @@ reason = "bit 14 of the pulse window field is unused"
 [frozen]
 start = "build/eco1/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
+except = ["u_regs.cfg_element_disable*"]
 reason = "the new registers are sinks of existing clock leaves"
 
 # at most 300 cells added or moved
