@@ -17,7 +17,7 @@ SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/load.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan grid place route gds placed-def early equiv equiv-routed \
-        check-floorplan picture placement-picture power-sources signoff signoff-base signoff-eco1 signoff-eco2 clean FORCE \
+        check-floorplan picture placement-picture power-sources signoff signoff-base signoff-eco1 signoff-eco2 checks-base clean FORCE \
         xcheck scan-shift clock-report selftest ci views
 all: gds
 
@@ -237,7 +237,8 @@ check-frozen-$(1): build/$(1)/results/final.odb
 
 # own checks on the revision's layout
 checks-$(1): build/$(1)/results/final.gds build/$(1)/results/synth.v
-	scripts/xcheck.sh build/$(1)/src
+	XCHECK_WORK=build/$(1)/checks/xcheck scripts/xcheck.sh build/$(1)/src
+	scripts/check_routed.sh build/$(1)/reports
 	RESULTS=build/$(1)/results SCAN_WORK=build/$(1)/checks/scan_shift scripts/scan_shift.sh build/$(1)/results/final.v
 	CHECK_DB=build/$(1)/results/final.odb CHECK_START_DB=$(RESULTS)/scan_swap.odb CLOCK_REGION_LIMIT=8 $$(CHECK) scripts/clock_report.tcl
 	CHECK_DB=build/$(1)/results/final.odb $$(LAYOUT) scripts/check_floorplan.tcl
@@ -276,30 +277,32 @@ power-sources: $(RESULTS)/grid.odb
 	$(LAYOUT) scripts/power_sources.tcl
 
 # Whole sign-off of the base and both revisions, each with the project's own
-# checks. SIGNOFF_FLAGS takes --record or --release.
+# checks and equivalence proofs. SIGNOFF_FLAGS takes --record or --release;
+# run it with make -k -j3 so that every revision is judged.
 SIGNOFF_FLAGS ?=
-signoff: signoff-base signoff-eco1 signoff-eco2
+SIGNOFF_CORES ?= 5
+signoff: signoff-base signoff-eco1 signoff-eco2 checks-base checks-eco1 checks-eco2 \
+         equiv-routed equiv-eco1 equiv-eco2
 
 signoff-base: $(RESULTS)/final.gds views-aoa
-	signoff run signoff/aoa.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/aoa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa/report.json $(RESULTS)/final.def build/aoa/views/reports/ir_drop.txt
+
+signoff-eco1: eco1 views-eco1
+	signoff run signoff/aoa_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	python3 scripts/views_ir.py build/signoff/aoa-eco1/report.json build/eco1/results/final.def build/eco1/views/reports/ir_drop.txt
+
+signoff-eco2: eco2 views-eco2
+	signoff run signoff/aoa_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	python3 scripts/views_ir.py build/signoff/aoa-eco2/report.json build/eco2/results/final.def build/eco2/views/reports/ir_drop.txt
+
+checks-base: $(RESULTS)/final.gds
 	scripts/xcheck.sh
 	scripts/scan_shift.sh $(RESULTS)/final.v
 	$(CHECK) scripts/clock_report.tcl
 	$(LAYOUT) scripts/check_floorplan.tcl
 	scripts/check_routed.sh
 	scripts/check_overflow.sh
-	$(MAKE) equiv-routed
-
-signoff-eco1: eco1 views-eco1
-	signoff run signoff/aoa_eco1.toml $(SIGNOFF_FLAGS)
-	python3 scripts/views_ir.py build/signoff/aoa-eco1/report.json build/eco1/results/final.def build/eco1/views/reports/ir_drop.txt
-	$(MAKE) checks-eco1 equiv-eco1
-
-signoff-eco2: eco2 views-eco2
-	signoff run signoff/aoa_eco2.toml $(SIGNOFF_FLAGS)
-	python3 scripts/views_ir.py build/signoff/aoa-eco2/report.json build/eco2/results/final.def build/eco2/views/reports/ir_drop.txt
-	$(MAKE) checks-eco2 equiv-eco2
 
 # own checks
 xcheck:
