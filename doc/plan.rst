@@ -17,7 +17,10 @@ the ports and registers is specified in the interface document
 block works inside, and is the reference for the bit-true model in
 ``model/``.
 
-The two late changes are described beside the rules they change, in the sections named First revision: pulse window and Second revision: element disable.
+The two late changes are described beside the rules they change, in the
+sections named First revision: pulse window and Second revision: element
+disable. How they are built on the routed database is in the section Late
+changes.
 
 Clocks, modes and resets
 ------------------------
@@ -289,3 +292,46 @@ Registers to units
   solver owns; ``cal_wr_valid`` writes one of them from AHB. The ``ev_*``
   inputs of ``regs`` are one-cycle event pulses for its counters and
   interrupt status.
+
+Late changes
+------------
+
+Each late change is a set of patches in ``eco/eco1`` and ``eco/eco2`` (RTL,
+model and cases, testbench and run list) that make applies to a copy of the
+sources under ``build/``, the second revision's on top of the first's. The
+base's RTL, constraints and flow are not edited for them, so ``make`` still
+rebuilds the base.
+
+A revision is built in four steps. The changed RTL is synthesized with the
+base's script (``changed.v``). ``eco/cone.py`` then writes the edits that
+copy, from that netlist, the input cones of the registers that the change
+adds or feeds (listed in the revision's ``registers.txt``). A cone ends at
+register, clock gate and macro outputs and at ports, which it finds in the
+database by name, and the new registers keep the names that synthesis gives
+them, so that equivalence pairs them. The revision's ``edits.tcl`` adds
+what a copied cone would make too large, as gates in front of existing
+register inputs found by query. The same edits applied to the previous
+revision's synthesized netlist give the revision's reference netlist, which
+keeps every cell that the change does not reach: a fresh synthesis
+restructures the screening products, and its comparison with the routed
+netlist stays undecided. Last, ``eco/stage.tcl`` applies the edits to the
+previous revision's routed database. New cells go to free sites at the
+median of their connections, in rounds until a chain of new gates lies
+straight, with fill taken out where they land and every other cell locked.
+A new flop hangs on the nearest leaf of its reference register's clock that
+has a free slot under the fanout limit of 8, and joins the nearest scan
+chain of its clock. Repair then touches only late or slow new paths, the
+touched nets are routed again with their old wires removed, and the fill
+stage of the base refills the rows. The stage fails on more than 300 cells
+added, resized or moved, on a moved cell of the base, on an open pin, on a
+router or antenna fault and on negative slack.
+
+For the pulse window the screening engines needed no new logic: their
+filter was in the base, with its input tied high. The change adds the
+window registers of the queue entries (60 flops), the window test on the
+head entry and the allow bit of the pulse tokens (12 flops), and feeds the
+engines' allow registers. The element disable adds its register (6 flops)
+with its write decode, a baseline enable per baseline in front of the
+weight registers of all eight solver slots, a term of the degraded bit and
+the read-back, as gates in front of the existing register inputs.
+
