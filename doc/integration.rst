@@ -9,10 +9,11 @@ validator: interface).
 Hand-off views
 --------------
 
-``make views`` builds every view of the block from its routed database into
-``build/aoa/views/``. The scripts take the database and the output folder
-from the environment, so each late change gets its own set from its own
-routed database. Nothing of it is committed.
+``make views`` builds every view of each revision from its routed database
+into ``build/aoa/views/`` (base), ``build/eco1/views/`` (first revision)
+and ``build/eco2/views/`` (second revision). After a sign-off run,
+``reports/ir_drop.txt`` in each folder holds that revision's IR drop, copied
+only when the run read the same DEF. Nothing of it is committed.
 
 ====================================  ===============================================
 File                                  Content
@@ -117,8 +118,9 @@ The block's supplies are ``VDD`` and ``VSS``. Its pins are the TopMetal1
 straps, 4 um wide every 100.8 um, running north to south over the whole core.
 TopMetal2 is left free for the chip. The block was signed off with the
 chip's TopMetal2 straps taken as 10 um wide every 100 um and the feed at
-every crossing with the block's straps, which gave a static drop of 0.13%
-on VDD and 0.25% on VSS. A chip grid with wider spacing will raise the
+every crossing with the block's straps, which gave a static drop of 0.24%
+on VDD and 0.25% on VSS on the base (sign-off record run of commit
+``3e8484f``). A chip grid with wider spacing will raise the
 block's drop, and the two drops add: the chip must keep its own share
 of the 3% limit.
 
@@ -126,11 +128,12 @@ Clocks and resets
 -----------------
 
 ``core_clk`` enters at the south centre. Its mean insertion delay inside
-the block is 2.6 ns at the slow corner and 1.26 ns at the fast one, and the
-macro clocks run 1.14 ns (slow) and 0.54 ns (fast) ahead of the register
-leaves by design. ``fabric_clk`` has 0.81 ns (slow) and 0.35 ns (fast) of
-insertion delay. These are the clock report's figures for the signed-off
-layout.
+the block is 2.62 ns at the slow corner and 1.24 ns at the fast one, and
+the macro clocks run 0.88 ns (slow) and 0.40 ns (fast) ahead of the
+register leaves by design. ``fabric_clk`` has 0.42 ns (slow) and 0.18 ns
+(fast) of insertion delay. These are the clock report's figures for the
+base of commit ``3e8484f``; the two revisions add sinks to existing leaves
+only, and their mean insertion delay is the same to 1 ps.
 Port budgets are counted from the mean clock arrival at the registers, so the
 chip should balance its own clock to that mean.
 
@@ -148,3 +151,34 @@ and chains 1 to 15 hold the ``core_clk`` flops, 1,589 or 1,590 each. The
 order of each chain is in the routed netlist. The clock gates are open while
 ``scan_en`` is high. ``test_mode`` bypasses the core reset synchronizer, so
 the tester holds the core reset.
+
+Revisions
+---------
+
+The block is handed over in three revisions, each with its own views. The
+pins, their order, the outline, the supplies and the power grid are the
+same in all three; the frozen-layout check compares the macros' places and
+orientations, every supply wire and pin, the outline and every pin shape
+with the previous revision, and the clock tree gains only the new sinks.
+
+First revision: pulse window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dsc_reserved`` is read from this revision on: bits 6:0 and 13:7 give the
+first and last pulse of a window that screening skips, and bit 15 makes it
+valid (interface document, section First revision: pulse window). Bit 14
+is unused. The 16 inputs now reach the queue's window registers, so their
+abstract pins carry gate areas like the other descriptor inputs. The
+revision adds 72 registers (the queue's windows and the token allow bit)
+and no register to the map. Setup and hold at sign-off are those of the
+base (+0.177 ns and +0.021 ns).
+
+Second revision: element disable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register word 0x014, reserved before, becomes ELEMENT_DISABLE (bits
+5:0, reset 0, not shadowed); a disabled element's baselines get weight 0
+and set the report's degraded bit (interface document, section Second
+revision: element disable). The revision includes the first and adds 6
+registers. The ports are unchanged.
+

@@ -529,9 +529,17 @@ Limits
   simulator exits with status 1. A run that passes prints ``BENCH PASS`` and
   exits with status 0. Sign-off still judges the last line, and a script that
   runs the bench may use either.
-* The runs of the two late changes have been run against the base RTL only,
-  where they fail as they should, and with the base model's expectations,
-  where they pass. Their runs against the changed RTL are still to be made.
+* The runs of the two late changes fail against the base RTL, as they
+  should, and pass with the base model's expectations. Against the changed
+  RTL of each revision, all 10 runs of the first and all 12 of the second
+  pass (sign-off's bench check on ``build/eco1`` and ``build/eco2``, and its
+  gate simulation of the first revision's netlists). The first run of
+  ``eco2_calibration`` on the changed RTL failed: its first reply after the
+  write of ELEMENT_DISABLE was taken before the write reached the register
+  file (the write came after 15 reads of the offsets), while the case
+  expected the new value. The case now holds that reply's descriptor until
+  the write is done, as the specification leaves the order free only for a
+  write near the take.
 * A write of ELEMENT_DISABLE is swept across a reply's take around the take
   that the base RTL shows (259 core cycles after an idle block accepts a short
   reply's descriptor, and 8 cycles from a write's gate to the register

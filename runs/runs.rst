@@ -29,6 +29,9 @@ channel-blockage-kept           global route    \         \          \         2
 channel-blockage-60             global route    +0.31     0          +0.07     5         \       \
 inner-lane-40                   global route    +0.28     0          +0.08     1         \       \
 overflow                        GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
+eco1                            GDS             +0.177    0          +0.021    0         0       4.48 mm2, 59%
+eco2                            GDS             +0.417    0          +0.005    0         0       4.48 mm2, 59%
+signoff-3e8484f                 GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
 ``signoff.csv`` holds the main figures of the last whole run, written by
@@ -48,3 +51,6 @@ working tree just before it, and their databases are not kept.
 .. include:: signoff-d589ab2.rst
 .. include:: signoff-0e36282.rst
 .. include:: overflow.rst
+.. include:: eco1.rst
+.. include:: eco2.rst
+.. include:: signoff-3e8484f.rst
