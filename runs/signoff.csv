@@ -30,3 +30,19 @@ aoa-eco1,setup_slack_ns,0.17693
 aoa-eco1,synth_cells,124563
 aoa-eco1,timed_endpoints,109040
 aoa-eco1,wire_length_um,1.0811e+07
+aoa-eco2,bench_replies_per_s,331950
+aoa-eco2,bench_report_latency_cycles,35
+aoa-eco2,cell_area_um2,2.80304e+06
+aoa-eco2,core_area_um2,7.55505e+06
+aoa-eco2,die_area_um2,7.67709e+06
+aoa-eco2,eco_disturbance,106
+aoa-eco2,excepted_endpoints,11048
+aoa-eco2,exceptions,12
+aoa-eco2,hold_slack_ns,0.021361
+aoa-eco2,max_delays_ns,6.25
+aoa-eco2,period_ns,6.25
+aoa-eco2,power_mw,117.244
+aoa-eco2,setup_slack_ns,0.172042
+aoa-eco2,synth_cells,124636
+aoa-eco2,timed_endpoints,109076
+aoa-eco2,wire_length_um,1.08406e+07
