@@ -278,22 +278,25 @@ power-sources: $(RESULTS)/grid.odb
 
 # Whole sign-off of the base and both revisions, each with the project's own
 # checks and equivalence proofs. SIGNOFF_FLAGS takes --record or --release;
-# run it with make -k -j3 so that every revision is judged.
+# run it with make -k -j3 so that every revision is judged. A sign-off run
+# peaks at 14 to 21 GB, so the three take a lock and run one at a time while
+# the own checks and proofs run beside them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 8
+SIGNOFF_RUN = mkdir -p build && flock build/.signoff.lock signoff run
 signoff: signoff-base signoff-eco1 signoff-eco2 checks-base checks-eco1 checks-eco2 \
          equiv-routed equiv-eco1 equiv-eco2
 
 signoff-base: $(RESULTS)/final.gds views-aoa
-	signoff run signoff/aoa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/aoa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa/report.json $(RESULTS)/final.def build/aoa/views/reports/ir_drop.txt
 
 signoff-eco1: eco1 views-eco1
-	signoff run signoff/aoa_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/aoa_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa-eco1/report.json build/eco1/results/final.def build/eco1/views/reports/ir_drop.txt
 
 signoff-eco2: eco2 views-eco2
-	signoff run signoff/aoa_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/aoa_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa-eco2/report.json build/eco2/results/final.def build/eco2/views/reports/ir_drop.txt
 
 checks-base: $(RESULTS)/final.gds
