@@ -315,10 +315,14 @@ outcome of an expected report.
      - the ahb run with ELEMENT_DISABLE as a register: written with all ones, bits 31:6 alone and patterns, read back, COMMIT without effect on it, kept through a fabric reset, ERROR during a core reset and 0 afterwards
      - interface, section Second revision: element disable
      - every read value and response exact
-   * - eco2_workload, eco2_tables
-     - the eco1 forms of workload and tables with element 4 disabled from the start, whose baselines are outside the reference mask
+   * - eco2_workload
+     - the eco1 form of workload with element 4 disabled from the start, whose baselines are outside the reference mask
      - interface, section Second revision: element disable
-     - as for workload and tables
+     - as for workload
+   * - eco2_tables
+     - the eco1 form of tables, whose first part runs with every element enabled. ELEMENT_DISABLE is then written to disable element 4 and read back, in the quiet stretch about 8,000 cycles before the second part. While the tables empty after the second part, three replies with no position expected each carry a weaker reflection of themselves from another direction, with the same pulses and carrier, which puts the coarse prediction of a long weighted baseline close to half a turn from its measured phase.
+     - interface, section Second revision: element disable, and specification, sections Least-squares solve and Slots and calibration updates
+     - as for tables. The generator first checks that the write lands at least 100 cycles from every take, and that each of the phase's bits 10 to 12 read as 0, or as 1, in the unwrapping changes some report
 
 For every reply of eco1_window the generator also works out the report that a
 wrong reading of the window would give: the window ignored, FIRST or LAST one
@@ -328,7 +332,11 @@ ignored, a blocked first pulse that does not clear the baselines, and the
 window of another queue entry. It stops unless each of them changes at least
 one report of the run. eco2_disable does the same for the register ignored,
 its bits read for other elements, the degraded bit left to the counts alone,
-and an arrival time from the enabled baselines only.
+and an arrival time from the enabled baselines only. For the three reflected
+replies of eco2_tables it tries each of the phase's bits 10 to 12 (1/64 to
+1/16 turn) read as 0 and as 1 in the unwrapping. The reflections were picked
+from random ones, each for readings that the ones before did not show, and the
+generator stops unless each of the six readings changes a report.
 
 The run list of each revision, as the sign-off configuration of that revision
 gives it, is:
@@ -349,6 +357,15 @@ they keep all that the base forms check and the bench takes at most twelve
 runs. eco2_ahb takes the place of ahb, whose check that ELEMENT_DISABLE ignores
 writes no longer holds in the second revision.
 
+A run with element 4 disabled throughout never shows what the solver does with
+that element's five baselines, and the clean replies of the tables run were
+not seen to bring the unwrapping near its rounding point. eco2_tables
+therefore keeps the first revision's first part with every element enabled,
+in which up to five replies are held at once, so that replies solved in the
+fifth slot of the solver's store use all 15 baselines. Its reflected replies
+then round some turn counts just below and others just above half a turn,
+with element 4 disabled.
+
 Against the base RTL every run of the late changes fails, as it should (for
 example ``eco1_window``: ``report mismatch: case eco1_window entry 0 tag 1
 field u expected 703 got 702``). The same runs built with ``--base-model``,
@@ -357,7 +374,8 @@ which shows that their descriptors, positions, AHB operations and gates work
 on the design as it is. Run that way in the simulator of the sign-off flow,
 they take between 0.4 s (eco2_calibration) and 4.3 s (eco2_tables) each, and
 the first revision's whole list takes 18 s of simulation and the second's
-24 s. The runs against the RTL of the two revisions have not been made yet.
+24 s. Against the changed RTL of each revision every run of its list passes
+in sign-off's bench check (``make ci`` runs both lists).
 
 Figures
 -------
@@ -425,6 +443,8 @@ eco2_disable without phase faults           ``eco2_disable: a mix 010000 of 0110
                                             seen``
 eco2_calibration, register changed early    ``eco2_calibration: the held update gives the same offsets
                                             with the register's new value``
+eco2_tables without its third reflection    ``eco2_tables: no report shows the phase bits [(10, 0)]
+                                            read as constants in the unwrapping``
 ==========================================  ===========================================================
 
 The three plusargs exist only to show that these checks can fail. The unit

@@ -237,7 +237,7 @@ index f018330..afd9778 100644
          failures.append("a reply with every pulse blocked keeps a refined arrival time")
      return failures
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index e73c8c4..7257dfc 100644
+index e73c8c4..3c73f2d 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,6 +1,7 @@
@@ -256,7 +256,65 @@ index e73c8c4..7257dfc 100644
  
  # AHB operations and responses
  AHB_IDLE = 0
-@@ -288,6 +290,7 @@ def pos_record(tag, position, late=False, **gates):
+@@ -171,26 +173,46 @@ class Stream:
+         first_live = 0
+         out = []
+         for s in range(count):
+-            acc = [0] * 12
+             while first_live < len(components) and components[first_live].end16 <= 16 * s:
+                 first_live += 1
+-            for c in components[first_live:]:
+-                if c.start16 >= 16 * s + 16:
+-                    break
+-                w = c.weight(s)
+-                if w:
+-                    turned = c.rotated(s)
+-                    for k in range(12):
+-                        acc[k] += w * turned[k // 2][k % 2]
+             state = xorshift(state)
+             first = state
+             state = xorshift(state)
+             second = state
+-            out.append([saturate8((acc[k] >> 11) + noise_value(first, second, k, self.noise_bits))
+-                        for k in range(12)])
++            out.append(self.mix(components[first_live:], s, first, second))
+         self.samples = out
+         return out
+ 
++    def mix(self, live, s, first, second):
++        """Sample s of the components in start order, with the noise words of s."""
++        acc = [0] * 12
++        for c in live:
++            if c.start16 >= 16 * s + 16:
++                break
++            w = c.weight(s)
++            if w:
++                turned = c.rotated(s)
++                for k in range(12):
++                    acc[k] += w * turned[k // 2][k % 2]
++        return [saturate8((acc[k] >> 11) + noise_value(first, second, k, self.noise_bits))
++                for k in range(12)]
++
++    def window(self, components, first, count):
++        """Samples first to first+count-1 of the given components alone, as six (I, Q) pairs
++        each, with the stream's noise."""
++        state = self.noise_seed
++        for _ in range(2 * first):
++            state = xorshift(state)
++        live = sorted(components, key=lambda c: c.start16)
++        out = {}
++        for s in range(first, first + count):
++            state = xorshift(state)
++            noise_first = state
++            state = xorshift(state)
++            values = self.mix([c for c in live if c.end16 > 16 * s], s, noise_first, state)
++            out[s] = [(values[2 * e], values[2 * e + 1]) for e in range(6)]
++        return out
++
+     def element_samples(self, s):
+         """Sample s as six (I, Q) pairs."""
+         values = self.samples[s]
+@@ -288,6 +310,7 @@ def pos_record(tag, position, late=False, **gates):
  
  EXP_OPTIONAL = 1
  EXP_CAPACITY = 2
@@ -264,7 +322,7 @@ index e73c8c4..7257dfc 100644
  
  FIELD_MASKS = {
      "tag": 0xFF << 56, "verdict": 0x7 << 53, "degraded": 1 << 52, "calibration": 1 << 51,
-@@ -296,9 +299,12 @@ FIELD_MASKS = {
+@@ -296,9 +319,12 @@ FIELD_MASKS = {
  ALL_FIELDS = (1 << 64) - 1
  
  
@@ -280,7 +338,7 @@ index e73c8c4..7257dfc 100644
  
  
  def ahb_record(op, addr=0, wdata=0, expect=0, mask=MASK32, alt=None, size=2, pipelined=False,
-@@ -387,8 +393,10 @@ def solve3(m, r):
+@@ -387,8 +413,10 @@ def solve3(m, r):
  class Scene:
      """Array, spacecraft and attitude shared by the replies of a case."""
  
@@ -292,7 +350,7 @@ index e73c8c4..7257dfc 100644
          self.sc_pos = (6_600_000 + rng.randint(-50_000, 50_000), rng.randint(-900_000, 900_000),
                         rng.randint(-900_000, 900_000))
          self.attitude = rotation_matrix(self.sc_pos, rng.uniform(-math.pi, math.pi))
-@@ -398,7 +406,7 @@ class Scene:
+@@ -398,7 +426,7 @@ class Scene:
          if phase is None:
              phase = self.rng.uniform(0, 2 * math.pi)
          amps = []
@@ -301,7 +359,7 @@ index e73c8c4..7257dfc 100644
              angle = 2 * math.pi * (x * u + y * v) / 1024 + self.cal_error[e] + phase
              amps.append((max(-127, min(127, round(amplitude * math.cos(angle)))),
                           max(-127, min(127, round(amplitude * math.sin(angle))))))
-@@ -416,13 +424,13 @@ class Scene:
+@@ -416,13 +444,13 @@ class Scene:
  
      def registers(self):
          writes = []
@@ -317,7 +375,7 @@ index e73c8c4..7257dfc 100644
          return writes
  
  
-@@ -461,6 +469,7 @@ class Case:
+@@ -461,6 +489,7 @@ class Case:
          self.notes = []
          self.extra_expects = []
          self.accepted_before_reset = []
@@ -325,7 +383,7 @@ index e73c8c4..7257dfc 100644
  
      def models(self, revision):
          """The model carries the changes of this revision, so their own checks apply."""
-@@ -711,7 +720,8 @@ class Case:
+@@ -711,7 +740,8 @@ class Case:
              options = self.expect_options.get(r["tag"], [0])
              masks = self.expect_masks.get(r["tag"], [ALL_FIELDS])
              expects.append(expect_record(r["word"], masks[min(k, len(masks) - 1)],
@@ -335,7 +393,7 @@ index e73c8c4..7257dfc 100644
          components = [component_record(c) for c in self.stream.ordered()]
          checks = []
          count = len(self.stream.samples)
-@@ -746,7 +756,17 @@ def pulse_count(long):
+@@ -746,7 +776,17 @@ def pulse_count(long):
      return 116 if long else 60
  
  
@@ -354,7 +412,7 @@ index e73c8c4..7257dfc 100644
  
  
  class Windows:
-@@ -775,7 +795,7 @@ def run_workload(avoid, revision=top.BASE):
+@@ -775,7 +815,7 @@ def run_workload(avoid, revision=top.BASE):
      case = Case(REVISION_PREFIX[revision] + "workload", seed=101, spacing=(10, 10), noise_bits=2,
                  dsc_gap=(0, 2), pos_gap=(0, 2), revision=revision)
      scene = Scene(case.rng)
@@ -363,16 +421,65 @@ index e73c8c4..7257dfc 100644
      rng = case.rng
      windows = Windows(revision, 1101)
  
-@@ -1148,7 +1168,7 @@ def run_tables(avoid, revision=top.BASE):
-     case = Case(REVISION_PREFIX[revision] + "tables", seed=505, spacing=(4, 4), noise_bits=1,
-                 dsc_gap=(0, 0), pos_gap=(0, 0), revision=revision)
-     scene = Scene(case.rng)
--    case.configure(scene, BASE_REGISTERS + [("TIMEOUT", 16000)])
-+    case.configure(scene, BASE_REGISTERS + [("TIMEOUT", 16000)] + late_registers(revision))
+@@ -1152,6 +1192,7 @@ def run_tables(avoid, revision=top.BASE):
      rng = case.rng
      windows = Windows(revision, 1505, longest=8)
      pace = 250
-@@ -1572,10 +1592,12 @@ def reset_value(register):
++    disable = revision >= top.ELEMENT_DISABLE
+ 
+     replies = short_replies(case, scene, 100, 24)
+     first_at = 100 + 1024 + 16 + 300
+@@ -1177,6 +1218,16 @@ def run_tables(avoid, revision=top.BASE):
+     # part two, once the first part's tables have emptied by timeout
+     at = first_at + pace * 20 + 3000 + 4000 + 500
+ 
++    # The second revision runs part one with every element enabled, and disables element 4
++    # from here on, while no reply is near the solver.
++    if disable:
++        switch = at - 2000
++        switch_cycle = case.cycle_of(switch) + WRITE_CYCLES
++        case.run_model(switch_cycle)
++        for name, value in late_registers(revision):
++            case.write(name, value, wait_sample=switch)
++            case.read(name, case.block.read(regmap.BY_NAME[name].offset), wait_sample=switch)
++
+     # a direction whose position never comes, and a position whose direction never comes
+     tag += 1
+     c, u, v = serving(replies, at)
+@@ -1214,6 +1265,18 @@ def run_tables(avoid, revision=top.BASE):
+         case.position(tag - 3 + j, xyz, after_dsc=last_index,
+                       delay=bound - case.dscs[last_index]["accept"], late=True)
+ 
++    # In the second revision, while the tables empty, three replies with no position expected
++    # whose turn counts lie close to the rounding point of the unwrapping
++    if disable:
++        ledger = RoundingLedger(case, scene)
++        unused = [r for r in replies if r[0].start16 // 16 > case.sample_at(case.dscs[-1]["take"])]
++        if len(unused) < len(REFLECTIONS):
++            raise RuntimeError(f"{case.name}: {len(unused)} replies left for the reflections")
++        for (c, _, _), reflection in zip(unused, REFLECTIONS):
++            tag += 1
++            index = case.descriptor(tag, c, pos_expected=False, at=c.start16 // 16 + 1200)
++            ledger.reply(tag, c, case.dscs[index]["take"], reflection)
++
+     # part three, on empty tables: six positions wait, the first pairs and a new position takes
+     # its place, then the sixth pairs, and the new one must still be there for its direction
+     case.report_cycle(tag)
+@@ -1242,6 +1305,13 @@ def run_tables(avoid, revision=top.BASE):
+     conflicts = case.event_conflicts(any_tag=True)
+     if conflicts:
+         raise RuntimeError(f"tables: positions and directions too close: {conflicts[:6]}")
++    if disable:
++        takes = [d["take"] + top.SERVICE_CYCLES[False] for d in case.dscs]
++        if min(abs(switch_cycle - t) for t in takes) < 100:
++            raise RuntimeError(f"{case.name}: ELEMENT_DISABLE is written at {switch_cycle}, "
++                               f"too near a take")
++        if case.models(top.ELEMENT_DISABLE):
++            ledger.check(reports)
+     order = [(kind, t) for kind, cycle, t in case.block.validator.accepted[before:]]
+     planned = ([("pos", tag - 2)] + [("pos", t) for t in range(210, 214)] +
+                [("pos", tag - 1), ("dir", tag - 2), ("pos", tag), ("dir", tag - 1), ("dir", tag)])
+@@ -1572,10 +1642,12 @@ def reset_value(register):
      return register.reset if register.access != "WO" else 0
  
  
@@ -387,7 +494,7 @@ index e73c8c4..7257dfc 100644
  
      # reset values, and zero at every unused word
      for register in regmap.REGISTERS:
-@@ -1592,8 +1614,21 @@ def run_ahb(avoid):
+@@ -1592,8 +1664,21 @@ def run_ahb(avoid):
      case.write("COMMIT", 1)
      case.read("COMMIT", 0)
  
@@ -409,7 +516,7 @@ index e73c8c4..7257dfc 100644
          case.write(name, 0x3F)
          case.read(name, reset_value(regmap.BY_NAME[name]))
      for offset in UNMAPPED[:4]:
-@@ -1683,6 +1718,12 @@ def run_ahb(avoid):
+@@ -1683,6 +1768,12 @@ def run_ahb(avoid):
                   "CAL_UPDATE_COUNT"):
          case.read(name, case.block.read(regmap.BY_NAME[name].offset))
  
@@ -422,7 +529,7 @@ index e73c8c4..7257dfc 100644
      # ERROR while the core is in reset, OKAY with reset values after it
      case.ahb(AHB_RESET, reset_domains=1, reset_length=16, count=1)
      case.ahb(AHB_IDLE, count=4)
-@@ -1693,6 +1734,18 @@ def run_ahb(avoid):
+@@ -1693,6 +1784,18 @@ def run_ahb(avoid):
      for name in ("ID", "TAN_LIMIT", "WINDOW", "IRQ_ENABLE", "REPORT_COUNT", "CAL_OFFSET0"):
          case.read(name, reset_value(regmap.BY_NAME[name]))
      case.read("ATTITUDE0", 16384)
@@ -441,22 +548,23 @@ index e73c8c4..7257dfc 100644
      reports = case.finish(expect_count=5)
      return case, reports
  
-@@ -1822,11 +1875,13 @@ def screen_states(pulses, tan_limit, allow, carried=None):
+@@ -1822,11 +1925,13 @@ def screen_states(pulses, tan_limit, allow, carried=None):
      return states
  
  
 -def direction_from(states, start, config):
-+def direction_from(states, start, config, cal=None):
++def direction_from(states, start, config, cal=None, solver_class=solver.Solver):
      """(status, degraded, u, v, arrival) that the solver gives for the baselines' states."""
      reply = solver.Reply(start=start & 0xFFFF, s=[st.s for st in states], n=[st.n for st in states],
                           e=[st.e_acc for st in states], l=[st.l_acc for st in states])
-     other = solver.Solver(copy.deepcopy(config))
+-    other = solver.Solver(copy.deepcopy(config))
++    other = solver_class(copy.deepcopy(config))
 +    if cal is not None:
 +        other.cal = list(cal)
      other.take(reply)
      d = other.solve()
      return (d.status, d.degraded, d.u, d.v, d.arrival)
-@@ -2111,6 +2166,345 @@ def window_as_planned(case, c, fruit, n_expected, late_half, allow):
+@@ -2111,6 +2216,430 @@ def window_as_planned(case, c, fruit, n_expected, late_half, allow):
      return True
  
  
@@ -556,6 +664,91 @@ index e73c8c4..7257dfc 100644
 +            raise RuntimeError(f"{self.case.name}: no report shows {missing}")
 +        for kind in self.KINDS:
 +            self.case.notes.append(f"{kind}: seen in tags {self.caught[kind]}")
++
++
++# Bits of the calibrated phase that the unwrapping reads. Each of them, read as 0 and as 1
++# there, must change some report of the second revision's tables run.
++ROUNDING_BITS = (10, 11, 12)
++
++# Reflections that the second revision's tables run adds to three of its replies: direction
++# (u, v), level and phase in radians. They were picked from random ones with the model's
++# offsets at the takes, each showing readings of the phase bits that the ones before did not.
++REFLECTIONS = [(0.373, -0.236, 37, 0.370), (-0.297, -0.645, 48, 2.647),
++               (-0.004, -0.326, 32, 1.985)]
++
++
++class BitReadingSolver(solver.Solver):
++    """The solver with one bit of every calibrated phase read as a constant in the unwrapping."""
++
++    def __init__(self, config, bit, value):
++        super().__init__(config)
++        self.bit = bit
++        self.value = value
++
++    def unwrap(self, baseline, psi, u, v):
++        forced = (psi & ~(1 << self.bit)) | (self.value << self.bit)
++        return solver.Solver.unwrap(baseline, solver.wrap16(forced), u, v)
++
++
++class RoundingLedger:
++    """Replies whose turn counts lie close to the rounding point of the unwrapping.
++
++    Such a reply gets a weaker reflection of itself from another direction, with the same
++    pulses and carrier, so that its phases no longer fit one plane wave and the coarse
++    prediction of a long baseline can fall near half a turn from the measured phase.
++    """
++
++    def __init__(self, case, scene):
++        self.case = case
++        self.scene = scene
++        self.readings = [(bit, value) for bit in ROUNDING_BITS for value in (0, 1)]
++        self.caught = {reading: [] for reading in self.readings}
++        self.rights = {}
++
++    def reply(self, tag, c, take, reflection):
++        """Add the reflection to the reply taken at take, in the stream and in its samples."""
++        case = self.case
++        stream = case.stream
++        if any(o is not c and o.start16 < c.end16 + 16 and o.end16 > c.start16 - 16
++               for o in stream.components):
++            raise RuntimeError(f"{case.name}: tag {tag} overlaps another component")
++        u, v, level, phase = reflection
++        echo = Component(c.start16, self.scene.amplitudes(u, v, level, phase), long=c.long,
++                         bits=c.bits, freq=c.freq)
++        start = c.start16 // 16
++        samples = stream.window([c, echo], start, (c.end16 - c.start16) // 16 + 1)
++        stream.add(echo)
++        for s, values in samples.items():
++            stream.samples[s] = [values[k // 2][k % 2] for k in range(12)]
++
++        # the solve applies the updates queued by then before it calibrates the phases
++        case.run_model(take)
++        ahead = copy.deepcopy(case.block.solver)
++        ahead.apply_updates()
++        pulses = top.pulse_products(case.sample, start, c.bits, c.long)
++        states = screen_states(pulses, case.block.regs.cfg("TAN_LIMIT"),
++                               case.block.pulse_filter(0, c.long))
++        right = direction_from(states, start, ahead.config, ahead.cal)
++        self.rights[tag] = right
++        for bit, value in self.readings:
++            wrong = direction_from(states, start, ahead.config, ahead.cal,
++                                   functools.partial(BitReadingSolver, bit=bit, value=value))
++            if wrong != right:
++                self.caught[(bit, value)].append(tag)
++
++    def check(self, reports):
++        same_as_model(self.case, reports, self.rights)
++        missing = [reading for reading in self.readings if not self.caught[reading]]
++        if missing:
++            raise RuntimeError(f"{self.case.name}: no report shows the phase bits {missing} "
++                               "read as constants in the unwrapping")
++        patched = [list(values) for values in self.case.stream.samples]
++        if self.case.stream.generate(len(patched)) != patched:
++            raise RuntimeError(f"{self.case.name}: the reflections change samples outside their "
++                               "replies")
++        for (bit, value), tags in self.caught.items():
++            self.case.notes.append(f"phase bit {bit} read as {value} in the unwrapping: seen in "
++                                   f"tags {tags}")
 +
 +
 +def run_eco2_disable(avoid):
@@ -802,7 +995,7 @@ index e73c8c4..7257dfc 100644
  RUNS = {
      "workload": run_workload,
      "phases": run_phases,
-@@ -2128,6 +2522,11 @@ LATE_CHANGE_RUNS = {
+@@ -2128,6 +2657,11 @@ LATE_CHANGE_RUNS = {
      "eco1_workload": functools.partial(run_workload, revision=top.PULSE_WINDOW),
      "eco1_tables": functools.partial(run_tables, revision=top.PULSE_WINDOW),
      "eco1_window": run_eco1_window,
