@@ -133,7 +133,8 @@ the macro clocks run 0.88 ns (slow) and 0.40 ns (fast) ahead of the
 register leaves by design. ``fabric_clk`` has 0.42 ns (slow) and 0.18 ns
 (fast) of insertion delay. These are the clock report's figures for the
 base of commit ``3e8484f``; the two revisions add sinks to existing leaves
-only, and their mean insertion delay is the same to 1 ps.
+only, and their mean insertion delay is the same to 1 ps (section
+Revisions).
 Port budgets are counted from the mean clock arrival at the registers, so the
 chip should balance its own clock to that mean.
 
@@ -181,4 +182,34 @@ The register word 0x014, reserved before, becomes ELEMENT_DISABLE (bits
 and set the report's degraded bit (interface document, section Second
 revision: element disable). The revision includes the first and adds 6
 registers. The ports are unchanged.
+
+Clock and supply figures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock report of each revision's own checks and the IR drop of its
+sign-off run give these figures, from the release run of commit
+``8c899c0`` (``make -k -j3 signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout). The revisions hang their
+new flops on existing leaves, so the tree, its insertion delay and the grid
+are those of the base.
+
+======================================  ==========  ==========  ==========
+Figure                                  Base        First rev.  Second rev.
+======================================  ==========  ==========  ==========
+``core_clk`` register sinks             23,841      23,913      23,919
+mean insertion, slow / fast (ns)        2.622 /     2.623 /     2.623 /
+                                        1.236       1.236       1.236
+arrival spread, registers, slow (ns)    0.160       0.181       0.181
+macro lead, slow / fast (ns)            0.881 /     0.882 /     0.882 /
+                                        0.401       0.401       0.401
+``fabric_clk`` mean, slow / fast (ns)   0.417 /     0.417 /     0.417 /
+                                        0.182       0.182       0.182
+static drop VDD / VSS                   0.24% /     0.24% /     0.24% /
+                                        0.25%       0.25%       0.25%
+power, workload, typical (mW)           117.3       117.1       117.2
+======================================  ==========  ==========  ==========
+
+The spread of register arrivals rose by 21 ps with the first revision's 72 new
+flops on 27 existing leaves. Setup and hold at sign-off stayed within 5 ps
+of the base.
 

@@ -34,20 +34,20 @@ synthesis builds the screening products differently from the base. The
 reference netlist is now the base's synthesized netlist with the same
 edits, and the check then passed in 92 s.
 
-==============================  ==========  ==========
-Figure                          Base        First rev.
-==============================  ==========  ==========
-cells added by the edits        \           180
-cells added by repair           \           73
-cells removed / resized / moved \           4 / 0 / 0
-added, resized or moved         \           253 of 300
-clock slots used                \           72 on 27 leaves
-nets routed again               \           385
-flow setup / hold, slow (ns)    +0.422      +0.422
-sign-off setup, slow (ns)       +0.177      +0.177
-sign-off hold, fast (ns)        +0.021      +0.021
-router DRC, antenna             0, 0        0, 0
-==============================  ==========  ==========
+================================  ==========  ==========
+Figure                            Base        First rev.
+================================  ==========  ==========
+cells added by the edits          \           180
+cells added by repair             \           73
+cells removed / resized / moved   \           4 / 0 / 0
+added, resized or moved           \           253 of 300
+clock slots used                  \           72 on 27 leaves
+nets routed again                 \           385
+flow setup / hold, slow (ns)      +0.422      +0.422
+sign-off setup, slow (ns)         +0.177      +0.177
+sign-off hold, fast (ns)          +0.021      +0.021
+router DRC, antenna               0, 0        0, 0
+================================  ==========  ==========
 
 The 180 cells of the edits are 72 flops, 9 tie-high cells and 99 copied
 gates; repair added 29 buffers, 22 inverters and 15 hold delay cells. The

@@ -32,10 +32,13 @@ overflow                        GDS             +0.177    0          +0.021    0
 eco1                            GDS             +0.177    0          +0.021    0         0       4.48 mm2, 59%
 eco2                            GDS             +0.417    0          +0.005    0         0       4.48 mm2, 59%
 signoff-3e8484f                 GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
+release-8c899c0                 GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
-``signoff.csv`` holds the main figures of the last whole run, written by
-``signoff run signoff/aoa.toml --record``. The records below give cause and
+``signoff.csv`` holds the main figures of the last record run of each
+revision, written by ``signoff run signoff/aoa.toml --record`` and its
+counterparts for the two revisions. The row of the release gives the worst
+of its three runs. The records below give cause and
 fix. Runs before the commit that added the
 flow (``Constraints by mode and the layout flow to GDS``) were made on the
 working tree just before it, and their databases are not kept.
@@ -54,3 +57,4 @@ working tree just before it, and their databases are not kept.
 .. include:: eco1.rst
 .. include:: eco2.rst
 .. include:: signoff-3e8484f.rst
+.. include:: release-8c899c0.rst
