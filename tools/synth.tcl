@@ -25,7 +25,16 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize -stages $stages
+# A revision's proof netlist builds its operators as the base's synthesis
+# did (SYNTH_LIKE names the base's record of them), so that its screening
+# products have the base's structure and the checker can compare it with the
+# revision's reference netlist. The record is written by every run.
+if {[info exists ::env(SYNTH_LIKE)]} {
+  synthesize -stages $stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $stages
+}
+report_choices > $reports/synth_choices.txt
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
