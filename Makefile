@@ -26,8 +26,8 @@ all: gds
 # differ.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # $(call stage,NAME): run flow/NAME.tcl in the layout tool, with its log.
@@ -45,6 +45,7 @@ $(RESULTS)/synth.v: $(STAMPS)/synth
 	rm -rf $(RESULTS)/stages
 	$(SYNTHESIS) $@ $(RESULTS)/stages $(REPORTS) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@head -4 $(REPORTS)/synth_results.txt
+$(REPORTS)/synth_choices.txt: $(RESULTS)/synth.v
 synth: $(RESULTS)/synth.v
 
 # layout stages, each from the checkpoint of the one before
@@ -224,12 +225,33 @@ build/$(1)/results/final.gds: build/$(1)/stamps/gds
 
 $(1): build/$(1)/results/final.gds build/$(1)/results/synth.v
 
-# The changed RTL against its own synthesis, whose cones the edits copy, and
-# the revision's netlist against its routed netlist.
-equiv-$(1): build/$(1)/results/final.v build/$(1)/results/synth.v
-	$$(EQUIVALENCE) build/$(1)/equiv/changed build/$(1)/results/changed.v build/$(1)/results/stages unstitched \
+# A second synthesis of the changed RTL builds its operators as the base's
+# synthesis did. The fresh synthesis builds the screening products anew, and
+# the checker leaves their comparison with the reference netlist undecided;
+# with the base's structure it decides it.
+build/$(1)/stamps/like: build/$(1)/design.json $(SDC) tools/synth.tcl $(REPORTS)/synth_choices.txt FORCE
+	$$(stamp)
+build/$(1)/results/like.v: build/$(1)/stamps/like
+	@mkdir -p build/$(1)/results build/$(1)/reports/like build/$(1)/logs/like
+	rm -rf build/$(1)/results/like_stages
+	SYNTH_LIKE=$(REPORTS)/synth_choices.txt $$(SYNTHESIS) $$@ build/$(1)/results/like_stages build/$(1)/reports/like \
+	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))') \
+	  > build/$(1)/logs/like/synth.log 2>&1 || { tail -20 build/$(1)/logs/like/synth.log; exit 1; }
+	@head -4 build/$(1)/reports/like/synth_results.txt
+build/$(1)/results/like.v: LOGS = build/$(1)/logs/like
+
+# The chain of proofs from the changed RTL to the routed netlist: the changed
+# RTL against the second synthesis, that against the reference netlist (the
+# previous netlist with the edits), and the reference against the routed
+# netlist. Each is a whole proof, and the three run side by side under -j.
+equiv-$(1)-like: build/$(1)/results/like.v
+	$$(EQUIVALENCE) build/$(1)/equiv/like build/$(1)/results/like.v build/$(1)/results/like_stages unstitched \
 	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')
+equiv-$(1)-reference: build/$(1)/results/like.v build/$(1)/results/synth.v
+	$$(EQUIVALENCE_GATES) build/$(1)/equiv/reference build/$(1)/results/like.v build/$(1)/results/synth.v
+equiv-$(1)-final: build/$(1)/results/final.v build/$(1)/results/synth.v
 	$$(EQUIVALENCE_GATES) build/$(1)/equiv/final build/$(1)/results/synth.v build/$(1)/results/final.v
+equiv-$(1): equiv-$(1)-like equiv-$(1)-reference equiv-$(1)-final
 
 # macros, supply wires, outline and pins against the previous revision
 check-frozen-$(1): build/$(1)/results/final.odb
@@ -247,7 +269,8 @@ endef
 
 $(eval $(call eco_rules,eco1,eco/eco1,$(RESULTS)))
 $(eval $(call eco_rules,eco2,eco/eco1 eco/eco2,build/eco1/results))
-.PHONY: eco1 eco2 equiv-eco1 equiv-eco2 check-frozen-eco1 check-frozen-eco2 checks-eco1 checks-eco2
+.PHONY: eco1 eco2 equiv-eco1 equiv-eco2 equiv-eco1-like equiv-eco1-reference equiv-eco1-final \
+        equiv-eco2-like equiv-eco2-reference equiv-eco2-final check-frozen-eco1 check-frozen-eco2 checks-eco1 checks-eco2
 
 # checks
 early: $(RESULTS)/placed.def
