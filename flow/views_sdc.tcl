@@ -35,7 +35,6 @@ write_sdc -digits 6 $written
 # corner takes the port buffer of its own library, as sign-off does.
 set input [open $written]
 set output [open $views/aoa_$mode.sdc w]
-puts $output "# Constraints of mode $mode for the chip top, written by flow/views_sdc.tcl from constraints/$mode.sdc"
 while {[gets $input line] >= 0} {
   regsub {^(set_driving_cell) -library \S+ } $line {\1 } line
   puts $output $line
