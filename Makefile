@@ -125,11 +125,15 @@ gds: $(RESULTS)/final.gds
 VIEW_SCRIPTS := flow/views_spef.tcl flow/views.tcl flow/views_sdc.tcl scripts/views_timing.tcl \
                 scripts/views_spef_scale.tcl scripts/lef_antenna.tcl scripts/pin_order.py scripts/views_header.py
 VIEW_HEADER := python3 scripts/views_header.py
+
+# The IR-drop report and the manifest belong to a sign-off run of exactly
+# these views, so a rebuild of the views removes them.
 define views_rules
 build/$(1)/stamps/views: $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.gds $(VIEW_SCRIPTS) $(SDC) FORCE
 	$$(stamp)
 build/$(1)/views/aoa.lef: build/$(1)/stamps/views
 	@mkdir -p build/$(1)/views/logs build/$(1)/views/reports
+	rm -f build/$(1)/views/manifest.txt build/$(1)/views/reports/ir_drop.txt
 	RESULTS=$(2) VIEWS=build/$(1)/views openroad -no_splash -threads $$(THREADS) -exit flow/views_spef.tcl \
 	  > build/$(1)/views/logs/spef.log 2>&1 || { tail -20 build/$(1)/views/logs/spef.log; exit 1; }
 	cp $(2)/final.gds build/$(1)/views/aoa.gds
@@ -304,14 +308,17 @@ signoff: signoff-base signoff-eco1 signoff-eco2 checks-base checks-eco1 checks-e
 signoff-base: $(RESULTS)/final.gds views-aoa
 	$(SIGNOFF_RUN) signoff/aoa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa/report.json $(RESULTS)/final.def build/aoa/views/reports/ir_drop.txt
+	python3 scripts/views_manifest.py build/aoa/views aoa
 
 signoff-eco1: eco1 views-eco1
 	$(SIGNOFF_RUN) signoff/aoa_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa-eco1/report.json build/eco1/results/final.def build/eco1/views/reports/ir_drop.txt
+	python3 scripts/views_manifest.py build/eco1/views eco1
 
 signoff-eco2: eco2 views-eco2
 	$(SIGNOFF_RUN) signoff/aoa_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa-eco2/report.json build/eco2/results/final.def build/eco2/views/reports/ir_drop.txt
+	python3 scripts/views_manifest.py build/eco2/views eco2
 
 checks-base: $(RESULTS)/final.gds
 	scripts/xcheck.sh
