@@ -121,10 +121,14 @@ gds: $(RESULTS)/final.gds
 # hand-off views of one routed revision: GDS, abstract LEF, Liberty and SPEF
 # per corner, netlist, plain SDC per mode, pin order, and timing from the
 # views alone
-# $(call views_rules,REVISION,RESULTS): views in build/REVISION/views
+# $(call views_rules,REVISION,RESULTS,SIGNOFF_TARGET): views in
+# build/REVISION/views, and the small ones copied to views/REVISION
 VIEW_SCRIPTS := flow/views_spef.tcl flow/views.tcl flow/views_sdc.tcl scripts/views_timing.tcl \
                 scripts/views_spef_scale.tcl scripts/lef_antenna.tcl scripts/pin_order.py scripts/views_header.py
 VIEW_HEADER := python3 scripts/views_header.py
+COMMITTED_VIEWS := aoa.lef aoa_slow.lib aoa_typ.lib aoa_fast.lib aoa_func.sdc aoa_shift.sdc aoa_pins.txt \
+                   reports/func_setup_slow.rpt reports/func_hold_fast.rpt reports/shift_setup_slow.rpt \
+                   reports/shift_hold_fast.rpt reports/spef_scale.txt
 
 # The IR-drop report and the manifest belong to a sign-off run of exactly
 # these views, so a rebuild of the views removes them.
@@ -170,12 +174,25 @@ build/$(1)/views/aoa.lef: build/$(1)/stamps/views
 	  || { tail -20 build/$(1)/views/logs/antenna.log; exit 1; }
 	@tail -2 build/$(1)/views/logs/antenna.log
 views-$(1): build/$(1)/views/aoa.lef
+
+# The small views are committed in views/REVISION, byte for byte as built.
+# The IR-drop report and the manifest exist only after the revision's
+# sign-off target has run.
+committed-views-$(1): build/$(1)/views/aoa.lef
+	rm -rf views/$(1)
+	mkdir -p views/$(1)
+	cd build/$(1)/views && cp --parents $(COMMITTED_VIEWS) $(CURDIR)/views/$(1)/
+	@for file in reports/ir_drop.txt manifest.txt; do \
+	  if [ -f build/$(1)/views/$$$$file ]; then cp build/$(1)/views/$$$$file views/$(1)/$$$$file; \
+	  else echo "views/$(1)/$$$$file not written: make $(3) writes build/$(1)/views/$$$$file"; fi; \
+	done
 endef
-$(eval $(call views_rules,aoa,$(RESULTS)))
-$(eval $(call views_rules,eco1,build/eco1/results))
-$(eval $(call views_rules,eco2,build/eco2/results))
+$(eval $(call views_rules,aoa,$(RESULTS),signoff-base))
+$(eval $(call views_rules,eco1,build/eco1/results,signoff-eco1))
+$(eval $(call views_rules,eco2,build/eco2/results,signoff-eco2))
 views: views-aoa views-eco1 views-eco2
-.PHONY: views-aoa views-eco1 views-eco2
+committed-views: committed-views-aoa committed-views-eco1 committed-views-eco2
+.PHONY: views-aoa views-eco1 views-eco2 committed-views committed-views-aoa committed-views-eco1 committed-views-eco2
 
 # late changes
 # Each revision is a copy of the sources with its patches applied (the second
