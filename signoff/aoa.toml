@@ -8,6 +8,23 @@ synth = "build/aoa/results/synth.v"
 def = "build/aoa/results/final.def"
 gds = "build/aoa/results/final.gds"
 
+# committed views against the ones that make has just built
+[[rebuilt]]
+committed = "views/aoa/aoa.lef"
+built = "build/aoa/views/aoa.lef"
+
+[[rebuilt]]
+committed = "views/aoa/aoa_*.lib"
+built = "build/aoa/views/aoa_*.lib"
+
+[[rebuilt]]
+committed = "views/aoa/aoa_*.sdc"
+built = "build/aoa/views/aoa_*.sdc"
+
+[[rebuilt]]
+committed = "views/aoa/aoa_pins.txt"
+built = "build/aoa/views/aoa_pins.txt"
+
 [[allow]]
 what = "unread_input"
 names = ["dsc_reserved"]

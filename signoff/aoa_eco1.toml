@@ -9,6 +9,23 @@ synth = "build/eco1/results/synth.v"
 def = "build/eco1/results/final.def"
 gds = "build/eco1/results/final.gds"
 
+# committed views against the ones that make has just built
+[[rebuilt]]
+committed = "views/eco1/aoa.lef"
+built = "build/eco1/views/aoa.lef"
+
+[[rebuilt]]
+committed = "views/eco1/aoa_*.lib"
+built = "build/eco1/views/aoa_*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/aoa_*.sdc"
+built = "build/eco1/views/aoa_*.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/aoa_pins.txt"
+built = "build/eco1/views/aoa_pins.txt"
+
 [[allow]]
 what = "unread_input"
 names = ["dsc_reserved[14]"]

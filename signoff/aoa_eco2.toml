@@ -9,6 +9,23 @@ synth = "build/eco2/results/synth.v"
 def = "build/eco2/results/final.def"
 gds = "build/eco2/results/final.gds"
 
+# committed views against the ones that make has just built
+[[rebuilt]]
+committed = "views/eco2/aoa.lef"
+built = "build/eco2/views/aoa.lef"
+
+[[rebuilt]]
+committed = "views/eco2/aoa_*.lib"
+built = "build/eco2/views/aoa_*.lib"
+
+[[rebuilt]]
+committed = "views/eco2/aoa_*.sdc"
+built = "build/eco2/views/aoa_*.sdc"
+
+[[rebuilt]]
+committed = "views/eco2/aoa_pins.txt"
+built = "build/eco2/views/aoa_pins.txt"
+
 [[allow]]
 what = "unread_input"
 names = ["dsc_reserved[14]"]
