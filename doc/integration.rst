@@ -11,26 +11,53 @@ Hand-off views
 
 ``make views`` builds every view of each revision from its routed database
 into ``build/aoa/views/`` (base), ``build/eco1/views/`` (first revision)
-and ``build/eco2/views/`` (second revision). After a sign-off run,
-``reports/ir_drop.txt`` in each folder holds that revision's IR drop, copied
-only when the run read the same DEF. Nothing of it is committed.
+and ``build/eco2/views/`` (second revision). The small views are also
+committed, in ``views/aoa/``, ``views/eco1/`` and ``views/eco2/``, so the
+chip team can read the abstract, the timing models, the constraints and the
+pin order from a checkout without running the flow. The GDS, the routed
+netlist and the SPEF files stay in the build folder.
 
-====================================  ===============================================
-File                                  Content
-====================================  ===============================================
-``aoa.gds``                           layout, with the kit's cells and macros merged
-``aoa.lef``                           abstract with pins, obstructions and antenna
+====================================  ===============================================  ==============
+File                                  Content                                          Committed
+====================================  ===============================================  ==============
+``aoa.gds``                           layout, with the kit's cells and macros merged   no
+``aoa.lef``                           abstract with pins, obstructions and antenna     yes
                                       figures
-``aoa_slow.lib``                      timing model at 1.08 V, 125 C
-``aoa_typ.lib``                       timing model at 1.20 V, 25 C
-``aoa_fast.lib``                      timing model at 1.32 V, -40 C
-``aoa_CORNER.spef``                   extracted parasitics per corner
-``aoa.v``                             routed netlist with scan chains, fill removed
-``aoa_func.sdc``, ``aoa_shift.sdc``   constraints per mode, plain SDC
-``aoa_pins.txt``                      outline and pin order per edge
-``reports/``                          setup at slow and hold at fast for each mode,
+``aoa_slow.lib``                      timing model at 1.08 V, 125 C                    yes
+``aoa_typ.lib``                       timing model at 1.20 V, 25 C                     yes
+``aoa_fast.lib``                      timing model at 1.32 V, -40 C                    yes
+``aoa_CORNER.spef``                   extracted parasitics per corner                  no
+``aoa.v``                             routed netlist with scan chains, fill removed    no
+``aoa_func.sdc``, ``aoa_shift.sdc``   constraints per mode, plain SDC                  yes
+``aoa_pins.txt``                      outline and pin order per edge                   yes
+``reports/MODE_CHECK_CORNER.rpt``     setup at slow and hold at fast for each mode,    yes
                                       timed from these files alone
-====================================  ===============================================
+``reports/spef_scale.txt``            capacitance of the SPEF files as the timer       yes
+                                      reads them
+``reports/ir_drop.txt``               static IR drop from the sign-off run             from the
+                                                                                       release run
+``manifest.txt``                      size and SHA-256 of every file above             from the
+                                                                                       release run
+====================================  ===============================================  ==============
+
+Every committed file is generated, and its first line is a comment that
+names the make target and the script that wrote it. That line replaces the
+comment in which our writers stamp their own name and version, so a tool
+update alone does not change a view. ``make committed-views`` copies the
+built files into the three folders byte for byte (``make
+committed-views-eco1`` copies one revision). Each sign-off run holds the
+committed abstract, timing models, constraints and pin order to the ones
+that make has just built from the same checkout (``[[rebuilt]]`` in the
+sign-off configurations). The timing models are compared figure by figure
+within sign-off's tolerance, and the other files must be equal.
+
+The IR-drop report and the manifest are written by the sign-off target of
+each revision (``make signoff-base``, ``make signoff-eco1`` and ``make
+signoff-eco2``) after its run. ``scripts/views_ir.py`` copies the drop only
+when the run read the same DEF. A rebuild of the views removes both files,
+because they belong to one sign-off run of exactly those views. They are
+committed from a release run, and ``make committed-views`` names each one
+that is missing.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -45,12 +72,32 @@ other file and need no procedure of their own, so any SDC reader takes them
 with the netlist. Note that the sg13g2_buf_4 drivers and 20 fF loads are
 those that the block was signed off with, not the chip's.
 
-The SPEF files come from the same extraction as sign-off's. The kit's
-extraction rules are nominal, and sign-off takes their capacitance times
-1.12 at the slow corner and times 0.88 at the fast one. Each file carries
-its factor in the capacitance unit (``*C_UNIT 1.12 PF`` in
-``aoa_slow.spef``), so a reader must honour that unit. Timed from these
-files alone, every setup endpoint at the slow corner and every hold endpoint
+The three SPEF files share one extraction, which is also sign-off's.
+``aoa_typ.spef`` holds it with the kit's nominal rules. Sign-off takes the
+nominal capacitance times 1.12 at the slow corner and times 0.88 at the fast
+one, so ``aoa_slow.spef`` and ``aoa_fast.spef`` are copies of the typical
+file that differ only in the capacitance unit, ``*C_UNIT 1.12 PF`` and
+``*C_UNIT 0.88 PF`` (``flow/views_spef.tcl``). Resistance is nominal in all
+three. A reader that took every SPEF file in picofarads would time the slow
+corner with 12% too little wire capacitance, so the unit must be honoured.
+
+The timer that sign-off and our timing sessions use reads the scaled unit.
+``scripts/views_spef_scale.tcl`` loads the routed netlist, reads the typical
+file and then each scaled one, and compares the wire capacitance of the net
+with the most wire and the sum over all nets. It fails the views when a
+file's unit is not sign-off's factor or when the timer reads another ratio.
+For the base it reports (``reports/spef_scale.txt``)::
+
+  net with the most wire: clknet_0__001537_
+  file           C_UNIT      net (pF)    ratio  all nets (pF)    ratio  factor
+  aoa_typ.spef   1 PF        0.230230 1.000000       1554.108 1.000000    1.00
+  aoa_slow.spef  1.12 PF     0.257858 1.120000       1740.601 1.120000    1.12
+  aoa_fast.spef  0.88 PF     0.202602 0.880000       1367.615 0.880000    0.88
+
+A copy of ``aoa_slow.spef`` with its unit set back to 1 PF fails the check
+(run record views-committed). A chip team that times the block in another
+tool should first check that the tool reads the same figures. Timed from
+these files alone, every setup endpoint at the slow corner and every hold endpoint
 at the fast one, in both modes, came within 1 ps of sign-off's slack on the
 same database (run record views-sdc).
 
