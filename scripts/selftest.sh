@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
 # Runs each of the project's own checks once on a deliberately bad input.
 # Passes only when every check fails there, and for the fault put in.
+# usage: scripts/selftest.sh [base|chain]; base takes the base's layout,
+# chain the second revision's netlists, and with no word both run.
 set -u
+part=${1:-all}
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 export RESULTS=${RESULTS:-build/aoa/results}
 export KIT=${KIT:-${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2}
-work=build/checks/selftest
+work=build/checks/selftest_$part
 export REPORTS=$work/reports
 
 rm -rf "$work"
@@ -36,6 +39,8 @@ expect() {
     passed=$((passed + 1))
   fi
 }
+
+if [ "$part" != chain ]; then
 
 # Four-state check on a copy of the RTL whose report queue keeps its valid
 # bits through reset.
@@ -122,6 +127,46 @@ else
   tail -5 "$work/shift.log" 2>/dev/null
   echo "FAIL check_frozen: no final database to change"
   failed=$((failed + 1))
+fi
+
+fi
+
+if [ "$part" != base ]; then
+
+# The chain of equivalence proofs of the second revision, on two copies of
+# its reference netlist: one with a bit of a screening product inverted, one
+# with a gate of the revision's edits changed from AND to OR. The proof of
+# the second synthesis against the reference must fail on both. The two run
+# side by side, since each ends only when the checker's search has used its
+# share.
+revision=build/eco2/results
+if [ -f "$revision/like.v" ] && [ -f "$revision/synth.v" ] &&
+   python3 tests/equiv/bad_reference.py "$revision/synth.v" "$work/bad_product.v" \
+     --invert-d 'g_screen[1].u_engine.c_x_re[12]$_DFF_P_' > "$work/bad_product.txt" 2>&1 &&
+   python3 tests/equiv/bad_reference.py "$revision/synth.v" "$work/bad_gate.v" \
+     --cell eco2_weight_3 sg13g2_or2_1 > "$work/bad_gate.txt" 2>&1; then
+  expect chain_product 'c_x_re\[12\]\$_DFF_P_@1 differs' \
+    env THREADS=4 SEARCH_SECONDS=60 tools/equiv_gates.sh "$work/chain_product" "$revision/like.v" "$work/bad_product.v" \
+    > "$work/chain_product.result" &
+  expect chain_edit 'weight_reg\[3\]\$_DFF_P_@1 differs' \
+    env THREADS=4 SEARCH_SECONDS=60 tools/equiv_gates.sh "$work/chain_edit" "$revision/like.v" "$work/bad_gate.v" \
+    > "$work/chain_edit.result" &
+  wait
+  # the counts of the two runs in the background
+  for result in "$work/chain_product.result" "$work/chain_edit.result"; do
+    cat "$result"
+    if grep -q '^PASS ' "$result"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+    fi
+  done
+else
+  cat "$work"/bad_*.txt 2>/dev/null
+  echo "FAIL chain: no netlists of the second revision to change"
+  failed=$((failed + 1))
+fi
+
 fi
 
 echo "$passed passed, $failed failed"
