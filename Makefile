@@ -309,7 +309,7 @@ $(eval $(call eco_rules,eco2,eco/eco1 eco/eco2,build/eco1/results))
 
 # checks
 early: $(RESULTS)/placed.def
-	signoff run signoff/aoa.toml --early $(RESULTS)/placed.def
+	signoff run signoff/aoa.toml -j $(EARLY_CORES) --early $(RESULTS)/placed.def
 
 check-floorplan: $(RESULTS)/placed.odb
 	$(LAYOUT) scripts/check_floorplan.tcl
@@ -341,6 +341,7 @@ power-sources: $(RESULTS)/grid.odb
 # the own checks and proofs run beside them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
+EARLY_CORES ?= 4
 SIGNOFF_RUN = mkdir -p build && flock build/.signoff.lock signoff run
 signoff: signoff-base signoff-eco1 signoff-eco2 checks-base checks-eco1 checks-eco2 \
          equiv-routed equiv-eco1 equiv-eco2
