@@ -64,7 +64,7 @@ function_lane() {
   check bench_eco2 verdict signoff run signoff/aoa_eco2.toml -j 4 --only design,bench --out build/ci/bench_eco2
 }
 
-# checks of the base's layout: 2 cores
+# checks of the base's layout: 2 to 4 cores
 base_lane() {
   check routed scripts/check_routed.sh
   check gr_overflow scripts/check_overflow.sh
@@ -72,26 +72,27 @@ base_lane() {
   check floorplan make THREADS=2 check-floorplan
   check scan_shift make scan-shift
   check clock_report make THREADS=2 clock-report
-  check equiv_routed make THREADS=2 equiv-routed
+  check equiv_routed make THREADS=4 equiv-routed
 }
 
 # both late changes on the database just built, each with its chain of
-# equivalence proofs (three proofs side by side) and the chain's self-test:
-# 8 cores, then up to 20 at the end
+# equivalence proofs and the chain's self-test: 8 to 14 cores. The checker
+# needs 4 threads or more: with 2 the proof of a second synthesis against
+# its reference netlist ran past 11 minutes, against 82 s with 4.
 eco_lane() {
   check eco1 make THREADS=8 eco1 build/eco1/results/like.v
   check frozen_eco1 make THREADS=8 check-frozen-eco1
-  check equiv_eco1 make -j3 THREADS=2 equiv-eco1 &
+  check equiv_eco1 make THREADS=4 equiv-eco1 &
   check eco2 make THREADS=8 eco2 build/eco2/results/like.v
   check frozen_eco2 make THREADS=8 check-frozen-eco2
   wait
-  check equiv_eco2 make -j3 THREADS=4 equiv-eco2 &
+  check equiv_eco2 make THREADS=6 equiv-eco2 &
   check selftest_chain scripts/selftest.sh chain &
   wait
 }
 
 # flow at full size through detailed routing, then its checks: 8 cores,
-# then 2 + 3 + 8 side by side
+# then the base's checks, the self-test and the late changes side by side
 layout_lane() {
   check flow make THREADS=8 gds
   base_lane &
