@@ -174,3 +174,52 @@ Second review
        accepted, and are cleared on a reseed. With none left the unrefined
        reply start is reported.
      - run ``garbled``
+
+Hand-off reading of release 1.0
+-------------------------------
+
+Release 1.0 was read as a chip team reads a hand-off. Four shortfalls came
+out of it, none in the design itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A revision's chain of proofs from changed RTL to routed netlist has
+       an undecided link: the fresh synthesis against the reference netlist
+       leaves 86 screening product points open, and sign-off's ``rtl``
+       check rests such points on random cycles.
+     - high
+     - A second synthesis of the changed RTL builds its operators as the
+       base's did. The changed RTL, that synthesis, the reference netlist
+       and the routed netlist are then linked by three whole proofs.
+     - ``make equiv-eco1``, ``make equiv-eco2`` in CI and ``make signoff``;
+       self-test ``chain`` (runs/equiv-chain.rst)
+   * - H2
+     - A chip team has to run the whole flow, about an hour, before it can
+       read any revision's abstract, timing models or constraints.
+     - medium
+     - The small views of each revision are committed in ``views/``, with
+       a manifest of every view, and each sign-off run holds the committed
+       abstract, models, constraints and pin order to the ones just built.
+     - sign-off's ``rebuilt`` check in each revision's release run
+   * - H3
+     - CI took about 25 of its 30 minutes, so a slower machine would stop
+       it and nothing would land.
+     - medium
+     - Independent checks run side by side at pinned thread counts.
+     - the CI time in the README
+   * - H4
+     - The README's table of targets has no scan shift rows, and the run
+       table gives the second revision the flow's slack where a sign-off
+       run was made.
+     - low
+     - Scan shift setup and hold rows per revision from the release runs;
+       the run table takes sign-off's figures.
+     - README and runs table at release 1.1

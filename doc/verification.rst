@@ -505,6 +505,25 @@ checker searches for another pairing of the registers and then ends
 undecided (exit status 2), naming the output that differs. Only exit
 status 0 passes, so such a run fails, after about six minutes.
 
+Each late change is proved in a chain of three whole proofs from its
+changed RTL to its routed netlist (``make equiv-eco1``, ``make
+equiv-eco2``):
+
+1. the changed RTL against a second synthesis of it, whose operators are
+   built as the base's synthesis built them;
+2. that synthesis against the reference netlist, which is the previous
+   revision's netlist with the edits;
+3. the reference netlist against the routed netlist.
+
+The fresh synthesis of the changed RTL, from which the edits copy their
+cones, builds the screening engines' products anew, and the checker left
+its comparison with the reference netlist undecided on 86 product points.
+The second synthesis gives the products the base's structure, so link 2 is
+decided in one to two minutes (runs/equiv-chain.rst). Sign-off's ``equiv``
+check compares the routed netlist with the reference netlist again, and its
+``rtl`` check, which rests some compare points on random cycles, is not a
+link of the chain.
+
 The checks that sign-off does not make are scripts in ``scripts/``, each
 run by CI and each seen to fail on a bad input by ``scripts/selftest.sh``:
 
@@ -526,6 +545,9 @@ Check                   What it holds                                   Bad inpu
 ``check_overflow.sh``   no congestion marker after global routing       a report with one marker
 equivalence (routed)    the routed netlist equal to the synthesized     the inputs of the buffers of ``rpt_data[0]``
                         one                                             and ``rpt_data[1]`` swapped
+equivalence chain       a revision's second synthesis equal to its      the second revision's reference netlist with
+(second revision)       reference netlist                               bit 12 of engine 1's ``c_x_re`` inverted, and
+                                                                        with the AND of ``eco2_weight_3`` made an OR
 ======================  ==============================================  =============================================
 
 Limits

@@ -30,7 +30,7 @@ channel-blockage-60             global route    +0.31     0          +0.07     5
 inner-lane-40                   global route    +0.28     0          +0.08     1         \       \
 overflow                        GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
 eco1                            GDS             +0.177    0          +0.021    0         0       4.48 mm2, 59%
-eco2                            GDS             +0.417    0          +0.005    0         0       4.48 mm2, 59%
+eco2                            GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
 signoff-3e8484f                 GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
 release-8c899c0                 GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
@@ -58,3 +58,4 @@ working tree just before it, and their databases are not kept.
 .. include:: eco2.rst
 .. include:: signoff-3e8484f.rst
 .. include:: release-8c899c0.rst
+.. include:: equiv-chain.rst
