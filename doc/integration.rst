@@ -234,9 +234,9 @@ Clock and supply figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clock report of each revision's own checks and the IR drop of its
-sign-off run give these figures, from the release run of commit
-``8c899c0`` (``make -k -j3 signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout). The revisions hang their
+sign-off run give these figures, from the release runs of commits
+``8c899c0`` and ``af42eea`` (``make -k -j3 signoff SIGNOFF_FLAGS=--release``
+on a clean checkout), which gave the same figures. The revisions hang their
 new flops on existing leaves, so the tree, its insertion delay and the grid
 are those of the base.
 

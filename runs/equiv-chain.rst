@@ -41,6 +41,10 @@ reference = routed netlist           under 30 s    under 30 s    equivalent
   Note: [FLOW-063] 297 of 305 operators are built as the file of -like tells
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
+The chain is not split: no register or net is taken as a cut point, and
+each proof covers every compare point of its pair, so no separate proof of
+cut points is needed.
+
 The second revision's second synthesis follows the base's record in 296 of
 305 operators. Its product cones are still not the base's gate for gate (38
 against 41 levels in one engine), but they are close enough for the
@@ -58,4 +62,11 @@ bit 12 of engine 1's ``c_x_re`` inverted     2, 334 s  ``c_x_re[12]$_DFF_P_@1 di
 ===========================================  ========  ==============================================
 
 Both now run in the self-test (``scripts/selftest.sh chain``), and CI and
-``make signoff`` run the three proofs of each revision.
+``make signoff`` run the three proofs of each revision. In the CI run on a
+clean clone of ``af42eea`` the three proofs took 132 s for the first
+revision and 144 s for the second (4 and 6 threads), and the chain's
+self-test 366 s. With 2 threads the proof of the first revision's second
+synthesis against its reference netlist was still searching after 11
+minutes and was stopped; with 4 it took 82 s and with 8, 60 s. All eight
+proofs of the base and both revisions passed again in the release run
+(runs/release-af42eea.rst).

@@ -33,6 +33,7 @@ eco1                            GDS             +0.177    0          +0.021    0
 eco2                            GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
 signoff-3e8484f                 GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
 release-8c899c0                 GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
+release-af42eea                 GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
 ``signoff.csv`` holds the main figures of the last record run of each
@@ -58,4 +59,5 @@ working tree just before it, and their databases are not kept.
 .. include:: eco2.rst
 .. include:: signoff-3e8484f.rst
 .. include:: release-8c899c0.rst
+.. include:: release-af42eea.rst
 .. include:: equiv-chain.rst
