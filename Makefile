@@ -112,6 +112,56 @@ $(STAMPS)/gds: $(RESULTS)/final.def flow/gds.py FORCE
 $(RESULTS)/final.gds: $(STAMPS)/gds
 	$(PYTHON_EXE) flow/gds.py $(KIT) $(RESULTS)/final.def $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
+# Metal and Activ fill, in the GDS alone: the routed database never holds
+# it, so a late change edits the unfilled database, streams it, and the fill
+# is drawn again. A first fill, drawn as a grounded net on the routed
+# database, gives the wires of the paths that the fill would slow most; the
+# second fill keeps further from them. Its rectangles also give the layout
+# that sign-off times with the fill beside the wires (make fill-timing).
+# A revision keeps its fill clear of the previous revision's critical wires
+# too, so that its fill changes only near its edits and its own new critical
+# wires.
+# $(call fill_rules,RESULTS,LOGS,STAMPS,PREVIOUS_RESULTS)
+FILL_WORKERS ?= 7
+define fill_rules
+$(3)/fill_first: $(1)/final.gds flow/fill_gds.py FORCE
+	$$(stamp)
+$(1)/fill_first.txt: $(3)/fill_first
+	@mkdir -p $(2)
+	$$(PYTHON_EXE) flow/fill_gds.py $(1)/final.gds --boxes $$@ --workers $$(FILL_WORKERS) \
+	  > $(2)/fill_first.log 2>&1 || { tail -20 $(2)/fill_first.log; exit 1; }
+
+$(3)/fill_critical: $(1)/final.odb $(1)/fill_first.txt flow/fill_critical.tcl flow/fill_net.tcl flow/fill_settings.tcl \
+                    flow/timing.tcl $(SDC) $(COMMON) $(if $(4),$(4)/fill_critical.txt) FORCE
+	$$(stamp)
+$(1)/fill_critical.txt: $(3)/fill_critical
+	RESULTS=$(1) REPORTS=$(1) FILL_BOXES=$(1)/fill_first.txt FILL_CRITICAL=$(1)/fill_critical_own.txt \
+	  $$(LAYOUT) flow/fill_critical.tcl > $(2)/fill_critical.log 2>&1 || { tail -20 $(2)/fill_critical.log; exit 1; }
+	@tail -1 $(2)/fill_critical.log
+	LC_ALL=C sort -u $(1)/fill_critical_own.txt $(if $(4),$(4)/fill_critical.txt) > $$@
+
+$(3)/filled: $(1)/final.gds $(1)/fill_critical.txt flow/fill_gds.py FORCE
+	$$(stamp)
+$(1)/filled.gds: $(3)/filled
+	$$(PYTHON_EXE) flow/fill_gds.py $(1)/final.gds --out $$@ --report $(1)/fill.txt --boxes $(1)/fill_boxes.txt \
+	  --keepout $(1)/fill_critical.txt --workers $$(FILL_WORKERS) > $(2)/fill_gds.log 2>&1 \
+	  || { tail -20 $(2)/fill_gds.log; exit 1; }
+	@cat $(1)/fill.txt
+$(1)/fill_boxes.txt $(1)/fill.txt: $(1)/filled.gds
+
+$(3)/fill_timing: $(1)/final.odb $(1)/fill_boxes.txt scripts/fill_timing_def.tcl flow/fill_net.tcl FORCE
+	$$(stamp)
+$(1)/fill_timing.def: $(3)/fill_timing
+	FILL_DB=$(1)/final.odb FILL_BOXES=$(1)/fill_boxes.txt FILL_DEF=$$@ CHECK_SECONDS=900 \
+	  $$(CHECK) scripts/fill_timing_def.tcl > $(2)/fill_timing_def.log 2>&1 || { tail -20 $(2)/fill_timing_def.log; exit 1; }
+	@tail -2 $(2)/fill_timing_def.log | head -1
+endef
+$(eval $(call fill_rules,$(RESULTS),$(LOGS),$(STAMPS),))
+$(eval $(call fill_rules,build/eco1/results,build/eco1/logs,build/eco1/stamps,$(RESULTS)))
+$(eval $(call fill_rules,build/eco2/results,build/eco2/logs,build/eco2/stamps,build/eco1/results))
+fill: $(RESULTS)/filled.gds build/eco1/results/filled.gds build/eco2/results/filled.gds
+.PHONY: fill
+
 floorplan: $(RESULTS)/floorplan.odb
 grid: $(RESULTS)/grid.odb
 place: $(RESULTS)/placed.odb
@@ -134,14 +184,14 @@ COMMITTED_VIEWS := aoa.lef aoa_slow.lib aoa_typ.lib aoa_fast.lib aoa_func.sdc ao
 # The IR-drop report and the manifest belong to a sign-off run of exactly
 # these views, so a rebuild of the views removes them.
 define views_rules
-build/$(1)/stamps/views: $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.gds $(VIEW_SCRIPTS) $(SDC) FORCE
+build/$(1)/stamps/views: $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/filled.gds $(VIEW_SCRIPTS) $(SDC) FORCE
 	$$(stamp)
 build/$(1)/views/aoa.lef: build/$(1)/stamps/views
 	@mkdir -p build/$(1)/views/logs build/$(1)/views/reports
 	rm -f build/$(1)/views/manifest.txt build/$(1)/views/reports/ir_drop.txt
 	RESULTS=$(2) VIEWS=build/$(1)/views openroad -no_splash -threads $$(THREADS) -exit flow/views_spef.tcl \
 	  > build/$(1)/views/logs/spef.log 2>&1 || { tail -20 build/$(1)/views/logs/spef.log; exit 1; }
-	cp $(2)/final.gds build/$(1)/views/aoa.gds
+	cp $(2)/filled.gds build/$(1)/views/aoa.gds
 	cp $(2)/final.v build/$(1)/views/aoa.v
 	VIEWS=build/$(1)/views sta -no_splash -exit scripts/views_spef_scale.tcl \
 	  > build/$(1)/views/logs/spef_scale.log 2>&1 || { tail -20 build/$(1)/views/logs/spef_scale.log; exit 1; }
@@ -335,31 +385,63 @@ power-sources: $(RESULTS)/grid.odb
 	$(LAYOUT) scripts/power_sources.tcl
 
 # Whole sign-off of the base and both revisions, each with the project's own
-# checks and equivalence proofs. SIGNOFF_FLAGS takes --record or --release;
-# run it with make -k -j3 so that every revision is judged. A sign-off run
-# peaks at 14 to 21 GB, so the three take a lock and run one at a time while
-# the own checks and proofs run beside them.
+# checks and equivalence proofs, the whole rule deck and density, and timing
+# with the fill. SIGNOFF_FLAGS takes --record or --release; run it with
+# make -k -j3 so that every revision is judged. A sign-off run peaks at 14 to
+# 21 GB, so the three take a lock and run one at a time while the own checks
+# and proofs run beside them; so do the runs of sign-off's slack check alone
+# that time each revision with its fill. The whole rule deck of each revision
+# (drc with the extra rules and density, about 27 GB and 75 minutes each) is
+# a run of record, never a release, which leaves the extra rules out. It
+# takes the same lock: beside a sign-off run, which holds 14 GB and more in
+# its own process, the 47 GB of this machine ran out.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
+DECKS_CORES ?= 8
+FILL_TIMING_CORES ?= 4
 EARLY_CORES ?= 4
 SIGNOFF_RUN = mkdir -p build && flock build/.signoff.lock signoff run
+DECKS_RUN = $(SIGNOFF_RUN)
 signoff: signoff-base signoff-eco1 signoff-eco2 checks-base checks-eco1 checks-eco2 \
-         equiv-routed equiv-eco1 equiv-eco2
+         equiv-routed equiv-eco1 equiv-eco2 decks fill-timing
 
-signoff-base: $(RESULTS)/final.gds views-aoa
+signoff-base: $(RESULTS)/filled.gds views-aoa
 	$(SIGNOFF_RUN) signoff/aoa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa/report.json $(RESULTS)/final.def build/aoa/views/reports/ir_drop.txt
 	python3 scripts/views_manifest.py build/aoa/views aoa
 
-signoff-eco1: eco1 views-eco1
+signoff-eco1: eco1 build/eco1/results/filled.gds views-eco1
 	$(SIGNOFF_RUN) signoff/aoa_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa-eco1/report.json build/eco1/results/final.def build/eco1/views/reports/ir_drop.txt
 	python3 scripts/views_manifest.py build/eco1/views eco1
 
-signoff-eco2: eco2 views-eco2
+signoff-eco2: eco2 build/eco2/results/filled.gds views-eco2
 	$(SIGNOFF_RUN) signoff/aoa_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	python3 scripts/views_ir.py build/signoff/aoa-eco2/report.json build/eco2/results/final.def build/eco2/views/reports/ir_drop.txt
 	python3 scripts/views_manifest.py build/eco2/views eco2
+
+# the kit's main and extra DRC rules and its density rules on the filled GDS
+decks: decks-base decks-eco1 decks-eco2
+decks-base: $(RESULTS)/filled.gds
+	$(DECKS_RUN) signoff/aoa_decks.toml -j $(DECKS_CORES) --only drc
+decks-eco1: eco1 build/eco1/results/filled.gds
+	$(DECKS_RUN) signoff/aoa_eco1_decks.toml -j $(DECKS_CORES) --only drc
+decks-eco2: eco2 build/eco2/results/filled.gds
+	$(DECKS_RUN) signoff/aoa_eco2_decks.toml -j $(DECKS_CORES) --only drc
+
+# setup and hold of both modes at every corner, timed by sign-off's slack
+# check on the layout whose fill is drawn as a grounded net
+fill-timing: fill-timing-base fill-timing-eco1 fill-timing-eco2
+fill-timing-base: $(RESULTS)/fill_timing.def
+	$(SIGNOFF_RUN) signoff/aoa.toml -j $(FILL_TIMING_CORES) -D layout=fill_timing --only slack --out build/aoa/fill_timing
+	python3 scripts/fill_slack.py build/aoa/fill_timing/report.json build/signoff/aoa/report.json
+fill-timing-eco1: build/eco1/results/fill_timing.def
+	$(SIGNOFF_RUN) signoff/aoa_eco1.toml -j $(FILL_TIMING_CORES) -D layout=fill_timing --only slack --out build/eco1/fill_timing
+	python3 scripts/fill_slack.py build/eco1/fill_timing/report.json build/signoff/aoa-eco1/report.json
+fill-timing-eco2: build/eco2/results/fill_timing.def
+	$(SIGNOFF_RUN) signoff/aoa_eco2.toml -j $(FILL_TIMING_CORES) -D layout=fill_timing --only slack --out build/eco2/fill_timing
+	python3 scripts/fill_slack.py build/eco2/fill_timing/report.json build/signoff/aoa-eco2/report.json
+.PHONY: decks decks-base decks-eco1 decks-eco2 fill-timing fill-timing-base fill-timing-eco1 fill-timing-eco2
 
 checks-base: $(RESULTS)/final.gds
 	scripts/xcheck.sh

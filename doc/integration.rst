@@ -171,6 +171,36 @@ on VDD and 0.25% on VSS on the base (sign-off record run of commit
 block's drop, and the two drops add: the chip must keep its own share
 of the 3% limit.
 
+Fill
+----
+
+``aoa.gds`` is filled inside the block's outline on Activ, Metal1 to Metal5
+and TopMetal1, on the kit's filler datatype in the top cell (specification,
+section Fill). With that fill every density rule on those layers passes over
+the block's own area, globally and in every 800 um window (the decks runs
+in the README). The block's timing with fill was checked with this fill
+and no other (README, section Status).
+
+The chip's own fill must therefore:
+
+* add nothing inside the block's outline on Activ, GatPoly, Metal1 to
+  Metal5 or TopMetal1: take the outline, grown by 1 um, as a keep-out of the
+  chip's fill on those layers;
+* keep the kit's filler spacings to the block's shapes at the outline, which
+  holds its own fill at least 1 um inside the edge (3 um on TopMetal1);
+* supply all the TopMetal2 over the block. The block draws none, so over
+  its 7.68 mm2 the chip's TopMetal2 straps and fill alone make the density
+  that the kit's rules TM2.c (at least 25%) and TM2.d (at most 70%) judge
+  over the whole chip. A chip whose TopMetal2 is at 25% or more everywhere
+  else needs at least 25% over the block as well; straps of 10 um every
+  100 um, as taken for the block's IR drop, give 10%, so the chip's fill
+  must add about 15% more, in squares of 5 to 10 um 3 um apart and 3 um
+  from the straps (TM2Fil rules).
+
+TopMetal2 over the block lies above its TopMetal1 straps and fill, and the
+block's signal wires run on Metal5 and below. The capacitance that the
+chip's TopMetal2 adds to them was not timed here.
+
 Clocks and resets
 -----------------
 

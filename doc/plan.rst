@@ -186,6 +186,69 @@ crossings of the block's TopMetal1 straps with the chip's TopMetal2 straps, take
 10 um wide every 100 um (1,508 points). The static drop must stay within 3%
 of the supply on each rail.
 
+Fill
+----
+
+The kit's density rules bound Activ, GatPoly, Metal1 to Metal5, TopMetal1
+and TopMetal2, over the whole die and in every window of 800 by 800 um
+(layout rules, sections 5.6, 5.9, 5.16 to 5.18, 5.22 and 5.25). The cells,
+macros and wires alone leave Activ at 34.0% against the global minimum of
+35%, Metal1 at about 28% and Metal2 to Metal5 at 15 to 18% against 35%, and
+TopMetal1 at 9.2% against 25%. The fill stage (``make fill``) draws fill on
+the kit's filler datatype in the block's top cell of each revision's GDS,
+after the GDS is streamed from the routed database; the database holds no
+fill. Sign-off's ``drc`` and ``lvs`` read the filled GDS.
+
+Each layer is filled from a grid anchored at the die's origin: a grid square
+takes the part of it that lies clear of the layer's keep-outs, less the
+parts narrower than the layer's least width. The fill in a square so depends
+only on the drawn shapes within a keep-out distance of it.
+
+=========  ===============  ====================  ========================================
+Layer      Squares, pitch   Least width, spacing  Keep-outs
+=========  ===============  ====================  ========================================
+Activ      5 um, 6 um       1 um, 1 um            only where no cell lies: 1.1 um from
+                                                  every cell's and macro's outline, which
+                                                  holds its Activ (AFil.c1, 0.42 um),
+                                                  GatPoly and Cont (AFil.c, 1.1 um) and
+                                                  NWell (AFil.d, 1.0 um); 1 um from the
+                                                  die's edge
+Metal1     5 um, 5.6 um     1.2 um, 0.6 um        0.6 um from every drawn Metal1 shape;
+                                                  over plain fill cells and empty places
+                                                  only, 1 um clear of logic cells and
+                                                  macros, whose own Metal1 nodes their
+                                                  views time
+Metal2-4   5 um, 5.6 um     1.2 um, 0.6 um        0.6 um from every drawn shape, signal or
+                                                  supply (the kit's least is 0.42 um,
+                                                  MFil.c); none over a macro, whose own
+                                                  metal reaches Metal4, and 1 um clear of
+                                                  it
+Metal5     5 um, 5.6 um     1.2 um, 0.6 um        0.6 um from signal wires and from the
+                                                  macro grid's straps, over the macros
+                                                  too
+TopMetal1  10 um, 13 um     5 um, 3 um            3 um from the grid's straps and the
+                                                  die's edge (TM1Fil.b, TM1Fil.c)
+=========  ===============  ====================  ========================================
+
+Squares stay within the kit's largest filler width (AFil.a, MFil.a2: 5 um;
+TM1Fil.a1: 10 um). GatPoly gets no fill: the cells and macros give it 22.8%
+against its only rule, a global minimum of 15% (GFil.g), and every empty
+place goes to Activ, whose minimum the cells alone miss. TopMetal2 belongs to
+the chip and gets no fill; its density is the chip's (integration notes,
+section Fill).
+
+Fill adds capacitance to the wires beside it. The stage draws a first fill,
+times the routed database with that fill drawn as a grounded net, and takes
+the data nets of every path whose setup slack at the slow corner is under
+0.50 ns at any of its pins in that session (sign-off's slow-corner RC and
+derates take about 0.3 ns more). The second fill, the one in the GDS, keeps
+3 um from those wires on their own layer, 1.5 um clear of their outline on
+the layers just above and below, and 1 um on the layers two above and below,
+within Metal1 to Metal5. A revision keeps clear of the previous revision's
+critical wires too, so that its fill changes only near its edits and its own
+new critical wires. With 2 um and 1 um, and only each endpoint's worst path
+taken, one path of the first revision still missed setup by 17 ps with fill.
+
 Clock tree
 ----------
 

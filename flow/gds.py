@@ -35,5 +35,9 @@ missing = [layout.cell(index).name for index in top.called_cells()
 if missing:
     sys.exit(f"no layout for {', '.join(sorted(missing))}")
 
-layout.write(gds_path)
+# No write time in the library and cell records, so that equal inputs give
+# equal files.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_path, options)
 print(f"wrote {gds_path}: {len(replaced)} cells from the kit")

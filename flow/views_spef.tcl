@@ -14,23 +14,31 @@ read_def $results/final.def
 # two layouts. The views take the extraction that sign-off makes, so that the
 # chip's flat timing of the block agrees with the block's own.
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $views/aoa_typ.spef
+write_spef $views/aoa_raw.spef
 
 # The rules are nominal only. Sign-off takes their capacitance times 1.12 at the
 # slow corner and times 0.88 at the fast one, which the capacitance unit of each
-# file carries.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  set nominal [open $views/aoa_typ.spef]
+# file carries. The write date becomes a fixed text, so that equal inputs give
+# equal files.
+foreach {corner scale} {typ 1 slow 1.12 fast 0.88} {
+  set raw [open $views/aoa_raw.spef]
   set scaled [open $views/aoa_$corner.spef w]
-  while {[gets $nominal line] >= 0} {
+  set dated 0
+  while {[gets $raw line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+      set line {*DATE "not recorded"}
+      set dated 1
+    }
     if {$line eq "*C_UNIT 1 PF"} {
       puts $scaled "*C_UNIT $scale PF"
       break
     }
     puts $scaled $line
   }
-  if {[eof $nominal]} { error "$views/aoa_typ.spef has no capacitance unit of 1 PF" }
-  fcopy $nominal $scaled
-  close $nominal
+  if {[eof $raw]} { error "$views/aoa_raw.spef has no capacitance unit of 1 PF" }
+  if {!$dated} { error "$views/aoa_raw.spef has no write date ahead of its capacitance unit" }
+  fcopy $raw $scaled
+  close $raw
   close $scaled
 }
+file delete $views/aoa_raw.spef

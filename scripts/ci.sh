@@ -76,18 +76,26 @@ base_lane() {
 }
 
 # both late changes on the database just built, each with its chain of
-# equivalence proofs and the chain's self-test: 8 to 14 cores. The checker
-# needs 4 threads or more: with 2 the proof of a second synthesis against
-# its reference netlist ran past 11 minutes, against 82 s with 4.
+# equivalence proofs and the chain's self-test, and the fill of each
+# revision as soon as its GDS and the previous revision's fill are there:
+# 8 to 14 cores. The checker needs 4 threads or more: with 2 the proof of a
+# second synthesis against its reference netlist ran past 11 minutes,
+# against 82 s with 4. The fill took 11 minutes as one check after the
+# second revision, beside a release run; each revision's fill now starts
+# beside the next step.
 eco_lane() {
+  check fill_base make THREADS=4 FILL_WORKERS=4 build/aoa/results/filled.gds &
   check eco1 make THREADS=8 eco1 build/eco1/results/like.v
   check frozen_eco1 make THREADS=8 check-frozen-eco1
+  wait
   check equiv_eco1 make THREADS=4 equiv-eco1 &
+  check fill_eco1 make THREADS=4 FILL_WORKERS=4 build/eco1/results/filled.gds &
   check eco2 make THREADS=8 eco2 build/eco2/results/like.v
   check frozen_eco2 make THREADS=8 check-frozen-eco2
   wait
   check equiv_eco2 make THREADS=6 equiv-eco2 &
   check selftest_chain scripts/selftest.sh chain &
+  check fill_eco2 make THREADS=4 FILL_WORKERS=4 build/eco2/results/filled.gds &
   wait
 }
 
@@ -109,7 +117,7 @@ wait
 names="model_front model_pairs model_screening model_solver model_validator model_regmap model_top
   model_queue cases_current cases_eco1 cases_eco2 signoff_function xcheck bench_eco1 bench_eco2
   flow routed gr_overflow early floorplan scan_shift clock_report selftest equiv_routed
-  eco1 frozen_eco1 equiv_eco1 eco2 frozen_eco2 equiv_eco2 selftest_chain"
+  eco1 frozen_eco1 equiv_eco1 eco2 frozen_eco2 equiv_eco2 selftest_chain fill_base fill_eco1 fill_eco2"
 passed=0
 failed=0
 missed=0

@@ -129,6 +129,11 @@ else
   failed=$((failed + 1))
 fi
 
+# Timing with fill on a slack report whose setup at the slow corner is
+# negative (a first fill that kept no further from the critical wires).
+expect fill_slack "^fill_slack: setup_slack_func_slow_1p08V_125C_ns is -0.086 ns" \
+  python3 scripts/fill_slack.py tests/fill/negative_slack.json
+
 fi
 
 if [ "$part" != base ]; then

@@ -127,9 +127,3 @@ output_ns = [0.0, 5.6]
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
 reason = "the macro's Liberty limits A_DOUT to 6.4e-14 pF, a unit slip for 64 fF that no wire meets; each pin drives one DOUT register at the pin (about 5 fF), under the SDC's design limit"
-
-# The kit's extra DRC rules run on one core each and had not finished after
-# two hours on this die. A release of over 10,000 cells leaves them out, and
-# so does every run of this configuration.
-[decks]
-extra_rules = false

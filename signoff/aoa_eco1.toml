@@ -4,10 +4,15 @@ include = ["signoff/aoa.limits.toml", "signoff/aoa.power.toml", "signoff/aoa.com
 name = "aoa-eco1"
 design = "build/eco1/design.json"
 
+# The DEF that sign-off reads; make's fill-timing targets give fill_timing,
+# in which the fill is drawn as a grounded net, for timing with fill.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/eco1/results/synth.v"
-def = "build/eco1/results/final.def"
-gds = "build/eco1/results/final.gds"
+def = "build/eco1/results/$layout.def"
+gds = "build/eco1/results/filled.gds"
 
 # committed views against the ones that make has just built
 [[rebuilt]]
@@ -42,3 +47,9 @@ reason = "the new registers are sinks of existing clock leaves"
 figure = "eco_disturbance"
 value = "cells_added + cells_moved"
 max = 300
+
+# The kit's extra DRC rules and its density rules run in signoff/aoa_eco1_decks.toml,
+# a run of record of its own: a release of over 10,000 cells leaves the extra
+# rules out, and the block draws no TopMetal2, whose density the chip supplies.
+[decks]
+extra_rules = false

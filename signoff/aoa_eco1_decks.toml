@@ -1,0 +1,18 @@
+# The whole rule deck of the first late change: the kit's main and extra DRC rules
+# and its density rules, on the filled GDS. A run of record of the drc check
+# alone, started by 'make decks-eco1' and never with --release, which leaves the
+# extra rules out over 10,000 cells. The other checks are the release
+# configuration's (signoff/aoa_eco1.toml).
+
+include = ["signoff/aoa.limits.toml", "signoff/aoa.power.toml", "signoff/aoa.common.toml"]
+name = "aoa-eco1-decks"
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/results/synth.v"
+def = "build/eco1/results/final.def"
+gds = "build/eco1/results/filled.gds"
+
+[decks]
+extra_rules = true
+density = true

@@ -1,0 +1,18 @@
+# The whole rule deck of the second late change: the kit's main and extra DRC rules
+# and its density rules, on the filled GDS. A run of record of the drc check
+# alone, started by 'make decks-eco2' and never with --release, which leaves the
+# extra rules out over 10,000 cells. The other checks are the release
+# configuration's (signoff/aoa_eco2.toml).
+
+include = ["signoff/aoa.limits.toml", "signoff/aoa.power.toml", "signoff/aoa.common.toml"]
+name = "aoa-eco2-decks"
+design = "build/eco2/design.json"
+
+[files]
+synth = "build/eco2/results/synth.v"
+def = "build/eco2/results/final.def"
+gds = "build/eco2/results/filled.gds"
+
+[decks]
+extra_rules = true
+density = true
