@@ -147,6 +147,8 @@ $(1)/filled.gds: $(3)/filled
 	  --keepout $(1)/fill_critical.txt --workers $$(FILL_WORKERS) > $(2)/fill_gds.log 2>&1 \
 	  || { tail -20 $(2)/fill_gds.log; exit 1; }
 	@cat $(1)/fill.txt
+	$$(PYTHON_EXE) scripts/fill_rules.py $$@ > $(2)/fill_rules.log 2>&1 || { cat $(2)/fill_rules.log; rm -f $$@; exit 1; }
+	@tail -1 $(2)/fill_rules.log
 $(1)/fill_boxes.txt $(1)/fill.txt: $(1)/filled.gds
 
 $(3)/fill_timing: $(1)/final.odb $(1)/fill_boxes.txt scripts/fill_timing_def.tcl flow/fill_net.tcl FORCE

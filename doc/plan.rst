@@ -201,8 +201,14 @@ fill. Sign-off's ``drc`` and ``lvs`` read the filled GDS.
 
 Each layer is filled from a grid anchored at the die's origin: a grid square
 takes the part of it that lies clear of the layer's keep-outs, less the
-parts narrower than the layer's least width. The fill in a square so depends
-only on the drawn shapes within a keep-out distance of it.
+parts narrower than the layer's least width. Where two parts of the fill
+meet at a corner, or come closer than the kit's least filler space (0.42 um
+on Activ and Metal1 to Metal5, 3 um on TopMetal1) or narrower than its
+least filler width (1 um, 5 um on TopMetal1), the shapes that hold the place
+are dropped whole; ``scripts/fill_rules.py`` measures every fill against
+those figures after each fill, and make fails on any shape that breaks
+them. The fill in a square so depends only on the drawn shapes within a
+keep-out distance of it and on the fill of the squares beside it.
 
 =========  ===============  ====================  ========================================
 Layer      Squares, pitch   Least width, spacing  Keep-outs

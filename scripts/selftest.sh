@@ -134,6 +134,12 @@ fi
 expect fill_slack "^fill_slack: setup_slack_func_slow_1p08V_125C_ns is -0.086 ns" \
   python3 scripts/fill_slack.py tests/fill/negative_slack.json
 
+# Filler width and spacing on a GDS whose Metal2 fill has two squares meeting
+# at a corner and a third 0.3 um beside them.
+"${PYTHON_EXE:-python3}" tests/fill/bad_fill.py "$work/bad_fill.gds"
+expect fill_rules "^fill_rules: Metal2: [0-9]+ places narrower than 1.00 um" \
+  "${PYTHON_EXE:-python3}" scripts/fill_rules.py "$work/bad_fill.gds"
+
 fi
 
 if [ "$part" != base ]; then
