@@ -223,3 +223,66 @@ out of it, none in the design itself.
      - Scan shift setup and hold rows per revision from the release runs;
        the run table takes sign-off's figures.
      - README and runs table at release 1.1
+
+Tapeout reading of release 1.1
+------------------------------
+
+Release 1.1 was read for what a chip needs before tapeout. Three checks were
+undone, and the manifest's hashes could not show that two builds agree. The
+first run of the whole rule deck on a filled GDS then found a fifth case
+(T5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The kit's extra DRC rules were left out of every run, as a release
+       of over 10,000 cells leaves them out.
+     - high
+     - A configuration of record for each revision runs sign-off's ``drc``
+       with the extra rules, which sign-off splits into six parts on more
+       than two cores.
+     - ``make decks-base``, ``decks-eco1``, ``decks-eco2`` in ``make
+       signoff`` (runs/decks.rst); open but for the second revision's run
+       on the fill of ad5e980 (README)
+   * - T2
+     - Metal density was never checked, and the GDS had no fill: Activ,
+       Metal1 to Metal5 and TopMetal1 were under the kit's minimum.
+     - high
+     - ``make fill`` draws Activ and metal fill in each revision's GDS
+       (specification, section Fill); the same runs check the kit's density
+       rules. TopMetal2 stays the chip's, a listed miss.
+     - the decks runs above (open), and each release run's ``drc`` and
+       ``lvs`` on the filled GDS: the base's on the first fill passed
+       (runs/release-34e6c32.rst); the revisions' are open
+   * - T3
+     - The block's timing was signed off without the fill's capacitance.
+     - high
+     - Sign-off's slack check times each revision with its fill drawn as a
+       grounded net; the fill keeps further from the wires of critical
+       paths.
+     - ``make fill-timing`` (``scripts/fill_slack.py``, in ``make
+       signoff``; self-test ``fill_slack``)
+   * - T4
+     - The GDS and SPEF files held their write date, so the manifest's
+       hashes identified one run's files only.
+     - low
+     - Both are written with no write time or a fixed date.
+     - the committed manifests of 34e6c32, written on another machine,
+       against the views built from a clean checkout of it here
+       (runs/release-34e6c32.rst)
+   * - T5
+     - The fill broke the kit's filler rules: fill shapes narrower than
+       1 um and closer than 0.42 um on Metal1 to Metal5 (2,308 markers on
+       the base), where two kept parts of a grid square met at a corner.
+     - high
+     - The fill stage drops every shape that holds such a place, and
+       measures width and spacing of every fill after ``make fill``.
+     - ``scripts/fill_rules.py`` in ``make fill`` and CI, self-test
+       ``fill_rules``; the decks runs of record (runs/decks.rst)

@@ -176,10 +176,12 @@ Fill
 
 ``aoa.gds`` is filled inside the block's outline on Activ, Metal1 to Metal5
 and TopMetal1, on the kit's filler datatype in the top cell (specification,
-section Fill). With that fill every density rule on those layers passes over
-the block's own area, globally and in every 800 um window (the decks runs
-in the README). The block's timing with fill was checked with this fill
-and no other (README, section Status).
+section Fill). Sign-off's density deck found every density rule on those
+layers met over the block's own area, globally and in every window, on the
+base's first fill (commit 34e6c32), which had up to 0.1 points more on
+each layer than the fill of ad5e980; the README's status gives the decks
+runs of record on the present fill. The block's timing with fill was
+checked with this fill and no other (README, section Status).
 
 The chip's own fill must therefore:
 

@@ -1,0 +1,90 @@
+decks
+-----
+
+Runs of record of sign-off's ``drc`` with the kit's extra rules and its
+density rules on a revision's filled GDS: configurations
+``signoff/aoa_decks.toml``, ``aoa_eco1_decks.toml`` and
+``aoa_eco2_decks.toml`` (``make decks-base``, ``decks-eco1``,
+``decks-eco2``).
+
+How sign-off divides the deck
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read from sign-off's deck runner: given more than two cores (``-j``), it
+cuts the kit's extra deck into six copies, each with some rules and the
+layers that they use: LU.a; LU.d; LU.d1; LU.c with LU.c1; the metal, via,
+TopMetal, filler and slit rules (names that start with Metal, Via, TopMetal
+or Slt, so M1Fil to M5Fil and TM1Fil too); and all other rules (AFil among
+them). On a die over 1 mm2 the main deck runs as three more (wells, front
+end in tiles, back end in tiles). The nine runs share four lanes at ``-j 4``
+or more (three at ``-j 3``; at ``-j 2`` or less the extra deck runs whole on
+one core), LU.c starts first, and the density deck runs beside them. So
+``-j 8`` is as fast as any: the four lanes set the time.
+
+Memory, read every 30 s from ``free`` and ``ps`` during the base's run
+below: sign-off's own process holds about 6 GB, each KLayout run 1 to 8 GB
+(the rest of the extra rules 6.4 GB, LU.c 4.5 GB, the front end 7.9 GB),
+about 27 to 31 GB in all. Beside a release run of sign-off, whose own
+process grew to 15.6 GB, the machine's 47 GB ran out.
+
+Base, first fill (commit 34e6c32)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/aoa_decks.toml -j 8 --only drc`` (the command of
+``make decks-base``, without the lock) on the clean checkout of 34e6c32,
+11:07 to 12:55. From 12:23 the base's release run ran beside it; at 12:50
+the kernel ran out of memory and killed the front end's tiled run (the
+decks run had been given an out-of-memory score of 500, so that the release
+run was spared), and the run was stopped by hand at 12:55. **No verdict.**
+The parts that had ended:
+
+======================================  ========  ===========================
+Part                                    Minutes   Markers
+======================================  ========  ===========================
+LU.a                                    27        0
+LU.d                                    56        0
+metal, via, TopMetal, filler and slit   40        2,308 (below)
+main deck, back end (tiles)             26        0
+main deck, wells                        17        0
+density                                 36        TM2.c only (below)
+LU.c, LU.d1, the rest, front end        \         not ended
+======================================  ========  ===========================
+
+The 2,308 markers were all the kit's filler rules on the fill: M1Fil.b 39,
+M2Fil.a1 950, M2Fil.b 390, M3Fil.a1 402, M3Fil.b 325, M4Fil.a1 102, M4Fil.b
+54, M5Fil.a1 22, M5Fil.b 24 (least filler width 1 um, least space between
+fill shapes 0.42 um). Cause: the fill stage clipped each grid square to the
+free area and removed narrow parts by sizing down and up, which leaves necks
+where two kept parts of a square meet at a corner, and parts that meet
+corner to corner; the kit measures both Euclidean. The exploratory runs of
+the metal group had read the unfilled GDS only. Fix (commit ad5e980): the
+fill drops every shape that holds such a place, and ``scripts/fill_rules.py``
+measures each fill after ``make fill``. On this GDS the own check counted
+exactly the deck's nine figures; on the new fill it counts none, and the
+fill lost 0.0 to 0.1 points of the die on each layer (runs/fill.rst).
+
+Density on this first fill, from the kit's density deck in this run (the
+new fill has 0.0 to 0.1 points less on each layer):
+
+==========  ========  ========
+Layer       Density   Minimum
+==========  ========  ========
+Activ       36.55%    35%
+GatPoly     22.80%    15%
+Metal1      36.79%    35%
+Metal2      38.19%    35%
+Metal3      37.32%    35%
+Metal4      41.08%    35%
+Metal5      47.35%    35%
+TopMetal1   51.91%    25%
+TopMetal2   0.00%     25% (TM2.c, the chip's layer: ``signoff/pending``)
+==========  ========  ========
+
+No window rule gave a marker.
+
+Second revision, fill of ad5e980
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make decks-eco2 DECKS_RUN='signoff run'`` on the same checkout, pulled to
+ad5e980, started at 14:37 with nothing else running; it had not ended when
+this record was written.
