@@ -230,7 +230,7 @@ Tapeout reading of release 1.1
 Release 1.1 was read for what a chip needs before tapeout. Three checks were
 undone, and the manifest's hashes could not show that two builds agree. The
 first run of the whole rule deck on a filled GDS then found a fifth case
-(T5).
+(T5), and the second, on the changed fill, a sixth (T6).
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +286,15 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        measures width and spacing of every fill after ``make fill``.
      - ``scripts/fill_rules.py`` in ``make fill`` and CI, self-test
        ``fill_rules``; the decks runs of record (runs/decks.rst)
+   * - T6
+     - With the fill of ad5e980, the second revision's Metal4 falls under
+       the kit's 25% minimum in two 800 um windows in the middle of the die
+       (M4Fil.h: 24.05% and 23.45%), where its keep-outs at the critical
+       wires of all three revisions gather; the own measurement finds the
+       same in the first revision, and the base at 25.15%.
+     - high
+     - Open. The fill's keep-outs at critical wires are to yield where a
+       window would fall under the minimum; timing with fill and the decks
+       runs then run again.
+     - ``scripts/fill_density.py`` (reproduces the two windows; not yet a
+       step of ``make fill``) and the decks runs (runs/decks.rst)

@@ -179,7 +179,9 @@ and TopMetal1, on the kit's filler datatype in the top cell (specification,
 section Fill). Sign-off's density deck found every density rule on those
 layers met over the block's own area, globally and in every window, on the
 base's first fill (commit 34e6c32), which had up to 0.1 points more on
-each layer than the fill of ad5e980; the README's status gives the decks
+each layer than the fill of ad5e980. On the second revision's present
+fill, Metal4 falls under its minimum in two 800 um windows in the middle of
+the die (README, finding T6, open); the README's status gives the decks
 runs of record on the present fill. The block's timing with fill was
 checked with this fill and no other (README, section Status).
 

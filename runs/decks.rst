@@ -86,5 +86,48 @@ Second revision, fill of ad5e980
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make decks-eco2 DECKS_RUN='signoff run'`` on the same checkout, pulled to
-ad5e980, started at 14:37 with nothing else running; it had not ended when
-this record was written.
+ad5e980, started at 14:37 with nothing else running until a CI run joined
+it at 14:55 (30 minutes). **It had not ended at landing (16:30); no
+verdict.** The parts that had ended:
+
+======================================  ========  ===========================
+Part                                    Minutes   Markers
+======================================  ========  ===========================
+LU.a                                    31        0
+main deck, back end (tiles)             30        0
+density                                 40        M4Fil.h 2, TM2.c 1
+others                                  \         not ended at landing
+======================================  ========  ===========================
+
+Density of the second revision with the fill of ad5e980 (kit's density
+deck in this run):
+
+==========  ========  ========
+Layer       Density   Minimum
+==========  ========  ========
+Activ       36.56%    35%
+GatPoly     22.78%    15%
+Metal1      36.78%    35%
+Metal2      37.62%    35%
+Metal3      36.51%    35%
+Metal4      40.42%    35%
+Metal5      46.11%    35%
+TopMetal1   51.91%    25%
+TopMetal2   0.00%     25% (TM2.c, the chip's layer: ``signoff/pending``)
+==========  ========  ========
+
+**M4Fil.h, a new miss.** Two 800 x 800 um windows of Metal4 fall under the
+25% minimum: (800, 800) to (1600, 1600) at 24.05%, and (1200, 800) to
+(2000, 1600) at 23.45%, in the middle of the die, where the logic is
+densest. The base's first fill had no window under its minimum. Cause, by
+reasoning from the fill stage's settings and not yet measured wire by
+wire: the second revision keeps its fill clear of the critical wires of all
+three revisions (37,544 wire rectangles, against 25,245 in the base), by 3
+um on the wire's own layer and 1.5 um and 1 um on the layers above and
+below, and on Metal4 those keep-outs gather where the critical paths of
+the middle run. ``scripts/fill_density.py``, an own measurement of the
+metal windows written after this run, gives the same two windows and
+figures on this GDS, the same two in the first revision, and 25.15% as the
+base's lowest Metal4 window (runs/fill.rst). Not fixed at landing: a fix changes
+the fill near critical wires, and so needs timing with fill and the decks
+runs again.

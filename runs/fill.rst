@@ -155,3 +155,28 @@ they were. On Metal1 to Metal5 the fill changes where the edits' wires run
 and where nets became critical: the first revision has 1,287 more critical
 nets than the base, whose keep-outs account for most of its change on
 Metal3 to Metal5.
+
+Metal density in windows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/fill_density.py`` on the filled GDS of ad5e980 (drawn shapes and
+fill, datatypes 0 and 22, in 800 um windows stepped by 400 um), written
+after the second revision's decks run found M4Fil.h; lowest window of each
+layer, in %:
+
+==========  ==============  ==============  ==============
+Layer       Base            First revision  Second revision
+==========  ==============  ==============  ==============
+Metal1      31.94           31.93           31.93
+Metal2      29.85           28.56           28.56
+Metal3      29.98           27.40           27.40
+Metal4      25.15           23.45 (2 under  23.45 (2 under
+                            25%)            25%)
+Metal5      31.14           29.69           29.66
+==========  ==============  ==============  ==============
+
+On the second revision it finds the deck's two Metal4 windows with the
+deck's figures (24.05% and 23.45%), and fails there. Its global figures are
+higher than the deck's (Metal1 45.4% against 36.8%, Metal5 48.5% against
+46.1%, Metal4 40.5% against 40.4%): the difference is not explained yet, so
+only its window figures on Metal4, which match the deck's, are relied on.
