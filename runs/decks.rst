@@ -94,9 +94,11 @@ verdict.** The parts that had ended:
 Part                                    Minutes   Markers
 ======================================  ========  ===========================
 LU.a                                    31        0
+LU.d                                    63        0
 main deck, back end (tiles)             30        0
 density                                 40        M4Fil.h 2, TM2.c 1
-others                                  \         not ended at landing
+LU.c, LU.d1, metal and filler group,    \         not ended at landing
+the rest, wells, front end              \         \
 ======================================  ========  ===========================
 
 Density of the second revision with the fill of ad5e980 (kit's density

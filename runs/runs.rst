@@ -62,3 +62,6 @@ working tree just before it, and their databases are not kept.
 .. include:: release-8c899c0.rst
 .. include:: release-af42eea.rst
 .. include:: equiv-chain.rst
+.. include:: fill.rst
+.. include:: release-34e6c32.rst
+.. include:: decks.rst
