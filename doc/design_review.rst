@@ -249,8 +249,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        with the extra rules, which sign-off splits into six parts on more
        than two cores.
      - ``make decks-base``, ``decks-eco1``, ``decks-eco2`` in ``make
-       signoff`` (runs/decks.rst); open but for the second revision's run
-       on the fill of ad5e980 (README)
+       signoff`` (runs/decks.rst); open: no run has a verdict, and the
+       second revision's run on the fill of ad5e980 had not ended at
+       landing (README)
    * - T2
      - Metal density was never checked, and the GDS had no fill: Activ,
        Metal1 to Metal5 and TopMetal1 were under the kit's minimum.
