@@ -87,7 +87,7 @@ Second revision, fill of ad5e980
 
 ``make decks-eco2 DECKS_RUN='signoff run'`` on the same checkout, pulled to
 ad5e980, started at 14:37 with nothing else running until a CI run joined
-it at 14:55 (30 minutes). **It had not ended at landing (16:30); no
+it at 14:55 (30 minutes). **It had not ended at landing (16:25); no
 verdict.** The parts that had ended:
 
 ======================================  ========  ===========================
@@ -96,9 +96,10 @@ Part                                    Minutes   Markers
 LU.a                                    31        0
 LU.d                                    63        0
 main deck, back end (tiles)             30        0
+main deck, wells                        18        0
 density                                 40        M4Fil.h 2, TM2.c 1
 LU.c, LU.d1, metal and filler group,    \         not ended at landing
-the rest, wells, front end              \         \
+the rest, front end                     \         \
 ======================================  ========  ===========================
 
 Density of the second revision with the fill of ad5e980 (kit's density

@@ -40,7 +40,7 @@ Step   Time         What ran, and result
                     the lock): passed on all three.
 7      14:37-       ``make decks-eco2 DECKS_RUN='signoff run'``: not ended
                     at landing; LU.a, LU.d and the main deck's back end
-                    clean, density M4Fil.h in two windows and TM2.c
+                    and wells clean, density M4Fil.h in two windows and TM2.c
                     (runs/decks.rst)
 =====  ===========  ==========================================================
 
