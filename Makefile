@@ -149,6 +149,8 @@ $(1)/filled.gds: $(3)/filled
 	@cat $(1)/fill.txt
 	$$(PYTHON_EXE) scripts/fill_rules.py $$@ > $(2)/fill_rules.log 2>&1 || { cat $(2)/fill_rules.log; rm -f $$@; exit 1; }
 	@tail -1 $(2)/fill_rules.log
+	$$(PYTHON_EXE) scripts/fill_density.py $$@ > $(2)/fill_density.log 2>&1 || { cat $(2)/fill_density.log; rm -f $$@; exit 1; }
+	@cat $(2)/fill_density.log
 $(1)/fill_boxes.txt $(1)/fill.txt: $(1)/filled.gds
 
 $(3)/fill_timing: $(1)/final.odb $(1)/fill_boxes.txt scripts/fill_timing_def.tcl flow/fill_net.tcl FORCE

@@ -255,6 +255,19 @@ critical wires too, so that its fill changes only near its edits and its own
 new critical wires. With 2 um and 1 um, and only each endpoint's worst path
 taken, one path of the first revision still missed setup by 17 ps with fill.
 
+These keep-outs yield to density. The kit counts each metal in windows of
+800 x 800 um, stepped by 400 um from the die's origin (MxFil.h: at least 25%
+of each). Where the keep-outs at critical wires leave a metal under 26% in
+a window (one point above the kit's minimum), every grid square wholly
+inside that window takes the fill drawn with the three keep-outs scaled to
+three quarters; then, for the windows still under 26%, to a half, a quarter
+and none. The fill then lies nearer the critical wires in those windows
+alone, and ``make fill-timing`` times it. The keep-outs of all three
+revisions gather on Metal4 in the middle of the die, where the second
+revision's fill left two windows at 23.45% and 24.05% before the relief.
+After each fill, ``scripts/fill_density.py`` measures every metal window
+and the die's global density, and make fails under the kit's minimums.
+
 Clock tree
 ----------
 

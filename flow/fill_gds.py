@@ -19,7 +19,12 @@ finds the wires of the paths that the fill would slow most
 (flow/fill_critical.tcl); the second keeps further from those wires
 (--keepout): CRITICAL_SPACING on their own layer, CRITICAL_MARGIN around
 their outline on the layers just above and below, and CRITICAL_MARGIN_2 on
-the layers two above and below.
+the layers two above and below. Where those keep-outs would leave a
+metal's density in one of the kit's 800 um windows under DENSITY_TARGET,
+the window's grid squares take the fill of smaller keep-outs (RELIEF: three
+quarters, half, a quarter, then none), one step at a time, so that density
+is met at the cost of fill nearer critical wires in that window alone; make
+fill-timing then times the result.
 
 The settings follow the kit's filler and density rules (layout rules,
 sections 5.6, 5.18 and 5.23) and are stated in the integration notes.
@@ -75,6 +80,14 @@ CRITICAL_SPACING = 3.0
 CRITICAL_MARGIN = 1.5
 CRITICAL_MARGIN_2 = 1.0
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+# The kit's metal density windows (MxFil.h: at least 25% of each 800 x 800 um
+# window, stepped by 400 um from the die's origin, the last row and column
+# flush with the die's edge). A window that the keep-outs at critical wires
+# would leave under DENSITY_TARGET takes the fill of the next, smaller
+# keep-outs in RELIEF (scale factors of the three figures above); the target
+# keeps one point above the kit's minimum.
+WINDOW, WINDOW_STEP, DENSITY_TARGET = 800.0, 400.0, 26.0
+RELIEF = (0.75, 0.5, 0.25, 0.0)
 
 
 def is_fill_cell(name):
@@ -83,6 +96,35 @@ def is_fill_cell(name):
 
 def is_macro(name):
     return name.startswith("RM_IHPSG13_")
+
+
+def window_starts(length):
+    """Window origins along one edge of the die, in um."""
+    found, at = [], 0.0
+    while at + WINDOW < length:
+        found.append(at)
+        at += WINDOW_STEP
+    found.append(max(0.0, length - WINDOW))
+    return sorted(set(found))
+
+
+def critical_keepout(keepout, name, scale, um):
+    """The keep-out around critical wires on one metal, at scale times the set figures."""
+    at = METALS.index(name)
+    near = [(name, CRITICAL_SPACING)]
+    near += [(METALS[k], CRITICAL_MARGIN) for k in (at - 1, at + 1) if 0 <= k < len(METALS)]
+    near += [(METALS[k], CRITICAL_MARGIN_2) for k in (at - 2, at + 2) if 0 <= k < len(METALS)]
+    blocked = db.Region()
+    for other, extra in near:
+        if scale * extra <= 0:
+            continue
+        wires = db.Region()
+        for line in open(keepout):
+            layer, *corners = line.split()
+            if layer == other:
+                wires.insert(db.Box(*map(int, corners)))
+        blocked += wires.sized(um(scale * extra))
+    return blocked
 
 
 def fill_layer(job):
@@ -126,36 +168,71 @@ def fill_layer(job):
         drawn.merge()
         blocked += drawn.sized(um(spacing))
 
-    if keepout and name in METALS:
-        at = METALS.index(name)
-        near = [(name, CRITICAL_SPACING)]
-        near += [(METALS[k], CRITICAL_MARGIN) for k in (at - 1, at + 1) if 0 <= k < len(METALS)]
-        near += [(METALS[k], CRITICAL_MARGIN_2) for k in (at - 2, at + 2) if 0 <= k < len(METALS)]
-        for other, extra in near:
-            wires = db.Region()
-            for line in open(keepout):
-                layer, *corners = line.split()
-                if layer == other:
-                    wires.insert(db.Box(*map(int, corners)))
-            blocked += wires.sized(um(extra))
-
-    free = db.Region(die.enlarged(-um(edge), -um(edge))) - blocked
     grid = db.Region()
     for x in range(int(die.width() * dbu / pitch) + 1):
         for y in range(int(die.height() * dbu / pitch) + 1):
             grid.insert(db.Box(um(x * pitch), um(y * pitch), um(x * pitch + square), um(y * pitch + square)))
-    fill = (free & grid).sized(-um(least / 2)).sized(um(least / 2))
-    fill = fill & grid
-    fill.merge()
-    # The opening above leaves necks and corners where two parts meet, which
-    # the kit's filler rules (least width, least space between fill shapes,
-    # Euclidean) count; the shapes that hold them are dropped whole, which
-    # leaves every other shape as it was.
-    rule_width, rule_space = FILL_RULES[name]
-    markers = fill.width_check(um(rule_width)).polygons(1) + fill.space_check(um(rule_space)).polygons(1)
-    dropped = fill.interacting(markers).count() if not markers.is_empty() else 0
-    if dropped:
-        fill = fill.not_interacting(markers)
+    free = db.Region(die.enlarged(-um(edge), -um(edge))) - blocked
+
+    def fill_of(free):
+        fill = (free & grid).sized(-um(least / 2)).sized(um(least / 2))
+        fill = fill & grid
+        fill.merge()
+        # The opening above leaves necks and corners where two parts meet,
+        # which the kit's filler rules (least width, least space between fill
+        # shapes, Euclidean) count; the shapes that hold them are dropped
+        # whole, which leaves every other shape as it was.
+        rule_width, rule_space = FILL_RULES[name]
+        markers = fill.width_check(um(rule_width)).polygons(1) + fill.space_check(um(rule_space)).polygons(1)
+        dropped = fill.interacting(markers) if not markers.is_empty() else db.Region()
+        if not dropped.is_empty():
+            fill = fill.not_interacting(markers)
+        return fill, dropped
+
+    relieved, lowest = 0, None
+    if keepout and name in METALS:
+        fill, dropped = fill_of(free - critical_keepout(keepout, name, 1.0, um))
+        # The layer's own drawn shapes in the whole hierarchy, as the kit's
+        # density deck counts them, for the window densities.
+        metal = db.Region()
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.layer == number and info.datatype == 0:
+                metal.insert(top.begin_shapes_rec(index))
+        metal.merge()
+        windows = [db.Box(die.left + um(x), die.bottom + um(y), die.left + um(x + WINDOW), die.bottom + um(y + WINDOW))
+                   for x in window_starts(die.width() * dbu) for y in window_starts(die.height() * dbu)]
+        # (Region.area with a rectangle counts shapes across the window's
+        # edge in part beyond it, so the shapes are clipped to each window.)
+        drawn_area = [(metal & db.Region(window)).area() for window in windows]
+        del metal
+
+        def densities(fill):
+            return [100.0 * (drawn + (fill & db.Region(window)).area()) / window.area()
+                    for window, drawn in zip(windows, drawn_area)]
+
+        for scale in RELIEF:
+            low = [window for window, density in zip(windows, densities(fill)) if density < DENSITY_TARGET]
+            if not low:
+                break
+            # The grid's whole pitch cells inside the low windows change
+            # together, so that every fill shape comes from one keep-out.
+            cells, count = db.Region(), 0
+            for x in range(int(die.width() * dbu / pitch) + 1):
+                for y in range(int(die.height() * dbu / pitch) + 1):
+                    cell = db.Box(um(x * pitch), um(y * pitch), um((x + 1) * pitch), um((y + 1) * pitch))
+                    if any(window.contains(cell.p1) and window.contains(cell.p2) for window in low):
+                        cells.insert(cell)
+                        count += 1
+            relieved = max(relieved, count)
+            looser, looser_dropped = fill_of(free - critical_keepout(keepout, name, scale, um))
+            fill = (fill - cells) + (looser & cells)
+            dropped = dropped.not_inside(cells) + looser_dropped.inside(cells)
+            print(f"{name}: {len(low)} windows under {DENSITY_TARGET}% (lowest {min(densities(fill)):.2f}%) "
+                  f"take the keep-outs at {scale} of the set figures", flush=True)
+        lowest = min(densities(fill))
+    else:
+        fill, dropped = fill_of(free)
 
     result = db.Layout()
     result.dbu = dbu
@@ -167,7 +244,7 @@ def fill_layer(job):
             box = box.bbox()
             stream.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
     area = die.area()
-    return name, fill.area() / area, fill.count(), dropped, time.time() - start
+    return name, fill.area() / area, fill.count(), dropped.count(), relieved, lowest, time.time() - start
 
 
 def main():
@@ -217,9 +294,11 @@ def main():
 
     kept = f", kept clear of the wires in {os.path.basename(args.keepout)}" if args.keepout else ""
     lines = [f"# Generated by flow/fill_gds.py from {os.path.basename(args.gds_in)}{kept}. Do not edit.",
-             "# layer       fill % of the die   fill shapes   dropped by the filler rules   seconds"]
-    for name, fill, count, dropped, seconds in figures:
-        lines.append(f"{name:<12} {fill * 100:17.1f}   {count:11d}   {dropped:27d}   {seconds:7.0f}")
+             "# layer       fill % of the die   fill shapes   dropped by the filler rules"
+             "   lowest window %   relieved squares   seconds"]
+    for name, fill, count, dropped, relieved, lowest, seconds in figures:
+        low = f"{lowest:15.2f}" if lowest is not None else f"{'-':>15}"
+        lines.append(f"{name:<12} {fill * 100:17.1f}   {count:11d}   {dropped:27d}   {low}   {relieved:16d}   {seconds:7.0f}")
     lines.append(f"total seconds {time.time() - start:.0f}")
     if args.report:
         with open(args.report, "w") as stream:

@@ -140,6 +140,11 @@ expect fill_slack "^fill_slack: setup_slack_func_slow_1p08V_125C_ns is -0.086 ns
 expect fill_rules "^fill_rules: Metal2: [0-9]+ places narrower than 1.00 um" \
   "${PYTHON_EXE:-python3}" scripts/fill_rules.py "$work/bad_fill.gds"
 
+# Metal density in the kit's windows on the same GDS, whose few squares leave
+# every window nearly empty.
+expect fill_density "^fill_density: Metal1: window \(0, 0\) at 0\.[0-9]+%" \
+  "${PYTHON_EXE:-python3}" scripts/fill_density.py "$work/bad_fill.gds"
+
 fi
 
 if [ "$part" != base ]; then

@@ -5,6 +5,10 @@
 # configuration's (signoff/aoa.toml).
 
 include = ["signoff/aoa.limits.toml", "signoff/aoa.power.toml", "signoff/aoa.common.toml"]
+# The latch-up part LU.c of the extra rules ran past 100 minutes without
+# ending in both earlier runs; sign-off gives one part of a large die 180
+# minutes, and patience = 2 doubles that.
+patience = 2
 name = "aoa-decks"
 design = "design.json"
 

@@ -1,5 +1,6 @@
 """Writes a small GDS whose fill breaks the kit's filler rules, for the
-self-test of scripts/fill_rules.py: on every filled layer one legal square,
+self-tests of scripts/fill_rules.py and scripts/fill_density.py: on every
+filled layer one legal square (every density window nearly empty),
 and on Metal2 two squares that meet at a corner (a neck narrower than 1 um)
 and a third 0.3 um beside them.
 
