@@ -395,10 +395,11 @@ power-sources: $(RESULTS)/grid.odb
 # 21 GB, so the three take a lock and run one at a time while the own checks
 # and proofs run beside them; so do the runs of sign-off's slack check alone
 # that time each revision with its fill. The whole rule deck of each revision
-# (drc with the extra rules and density, about 27 GB and 75 minutes each) is
-# a run of record, never a release, which leaves the extra rules out. It
-# takes the same lock: beside a sign-off run, which holds 14 GB and more in
-# its own process, the 47 GB of this machine ran out.
+# (drc with the extra rules and density, about 27 to 31 GB while its parts
+# run side by side; its latch-up part LU.c ran past 100 minutes alone) is a
+# run of record, never a release, which leaves the extra rules out. It takes
+# the same lock: beside a sign-off run, which holds 14 GB and more in its own
+# process, the 47 GB of this machine ran out.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
 DECKS_CORES ?= 8
