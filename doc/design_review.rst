@@ -294,8 +294,13 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        wires of all three revisions gather; the own measurement finds the
        same in the first revision, and the base at 25.15%.
      - high
-     - Open. The fill's keep-outs at critical wires are to yield where a
-       window would fall under the minimum; timing with fill and the decks
-       runs then run again.
-     - ``scripts/fill_density.py`` (reproduces the two windows; not yet a
-       step of ``make fill``) and the decks runs (runs/decks.rst)
+     - Fixed in 643bfb3: in a window that the keep-outs at critical wires
+       would leave under 26% of a metal, the window's grid squares take the
+       fill of keep-outs scaled to three quarters, a half, a quarter, then
+       none (specification, section Fill). Lowest Metal4 window now
+       26.39%, 26.67% and 26.67%; timing with fill passes on all three
+       (runs/fill.rst). Confirmation by the kit's density deck is open.
+     - ``scripts/fill_density.py`` in ``make fill`` (self-test
+       ``fill_density``; on the old fill it gave the deck's two windows and
+       global figures), ``make fill-timing``, and the decks runs
+       (runs/decks.rst)

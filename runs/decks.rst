@@ -131,6 +131,13 @@ below, and on Metal4 those keep-outs gather where the critical paths of
 the middle run. ``scripts/fill_density.py``, an own measurement of the
 metal windows written after this run, gives the same two windows and
 figures on this GDS, the same two in the first revision, and 25.15% as the
-base's lowest Metal4 window (runs/fill.rst). Not fixed at landing: a fix changes
-the fill near critical wires, and so needs timing with fill and the decks
-runs again.
+base's lowest Metal4 window (runs/fill.rst). Fixed in 643bfb3 (the
+keep-outs yield in such a window; runs/fill.rst), which needed timing with
+fill and the decks runs again. This run ended unfinished with the session.
+
+Second revision, present fill (commit 5734b47)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make decks-eco2 DECKS_RUN='signoff run'`` on the checkout of
+runs/release-5734b47.rst, started at 18:41 with nothing else running,
+patience 2 (each part's time-out 360 minutes). Result: not ended yet.

@@ -176,7 +176,75 @@ Metal5      31.14           29.69           29.66
 ==========  ==============  ==============  ==============
 
 On the second revision it finds the deck's two Metal4 windows with the
-deck's figures (24.05% and 23.45%), and fails there. Its global figures are
-higher than the deck's (Metal1 45.4% against 36.8%, Metal5 48.5% against
-46.1%, Metal4 40.5% against 40.4%): the difference is not explained yet, so
-only its window figures on Metal4, which match the deck's, are relied on.
+deck's figures (24.05% and 23.45%), and fails there. That first version
+merged each metal over the whole die, and its global figures were higher
+than the deck's (Metal1 45.4% against 36.8%, Metal5 48.5% against 46.1%).
+Since commit 5734b47 it merges and clips the shapes in 400 um tiles of
+KLayout's tiling processor and adds the tiles up: on the GDS that the
+second revision's decks run measured (sign-off's ``drc/density.gds`` of
+that run, the fill of ad5e980) it gave the deck's global figure on every
+metal (36.78, 37.62, 36.51, 40.42 and 46.11%) and the deck's two Metal4
+windows, to the hundredth of a point. Why the whole-die merge read high
+was not looked into.
+
+Keep-outs that yield to density (commit 643bfb3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill stage now measures each metal in the kit's windows after drawing
+the fill with the keep-outs at critical wires, and where a window stays
+under 26%, every grid square wholly inside it takes the fill drawn with the
+keep-outs scaled to three quarters, then a half, a quarter and none, one
+step at a time for the windows still under 26% (specification, section
+Fill). ``make fill`` on the checkout of 5734b47 (build folder of ad5e980's
+layouts), from ``build/REVISION/logs/fill_gds.log``; the log gives the
+lowest window after each step:
+
+=================  =====================  ===================  ================
+Revision           Metal4 windows under   After each step      Grid squares of
+                   26% (lowest before)    (lowest)             the last step
+=================  =====================  ===================  ================
+base               1 (25.15%)             0.75: 25.59,         20,164
+                                          0.5: 25.99,
+                                          0.25: 26.39
+first revision     4 (23.45%)             0.75: 24.25,         45,582
+                                          0.5: 24.96,
+                                          0.25: 25.86,
+                                          none: 26.67
+second revision    4 (23.45%)             the same             45,582
+=================  =====================  ===================  ================
+
+No other metal had a window under 26%. ``scripts/fill_density.py`` (tiled)
+on the three filled GDS files, lowest window and global density in %:
+
+==========  ==============  ==============  ==============
+Layer       Base            First revision  Second revision
+==========  ==============  ==============  ==============
+Metal1      31.94 / 36.79   31.93 / 36.78   31.93 / 36.78
+Metal2      29.85 / 38.07   28.56 / 37.64   28.56 / 37.62
+Metal3      29.98 / 37.25   27.40 / 36.53   27.40 / 36.51
+Metal4      26.39 / 41.18   26.67 / 40.91   26.67 / 40.84
+Metal5      31.14 / 47.35   29.69 / 46.25   29.66 / 46.11
+==========  ==============  ==============  ==============
+
+Fill as a share of the die changed only on Metal4: 22.8% (base), 22.6%
+and 22.5% (was 22.7, 22.1 and 22.1%). SHA-256 of the filled GDS files:
+base ``91a45919``, first revision ``21c27039``, second ``9a75bf27``.
+
+``make fill-timing`` on this fill, sign-off's slack check (4 cores each,
+three side by side, 15 minutes), in ns:
+
+==================  ==================  ==================  ==================
+Revision            func setup, slow    func hold, fast     shift setup / hold
+==================  ==================  ==================  ==================
+base                +0.028              +0.044              +0.481 / +0.044
+first revision      +0.023              +0.046              +0.488 / +0.046
+second revision     +0.023              +0.046              +0.489 / +0.046
+==================  ==================  ==================  ==================
+
+Against the fill of ad5e980, the revisions lost 4 and 1 ps of setup; the
+base, whose window took a quarter of the keep-outs, none. Changes between
+revisions (``scripts/fill_diff.py``): base to first revision 0, 0.41, 2.69,
+5.50, 4.38, 5.02 and 0% on Activ, Metal1 to Metal5 and TopMetal1; first to
+second 0, 0.04, 0.26, 0.31, 0.83, 1.18 and 0%. Metal4 changed more from the
+base to the first revision (4.38% against 3.82%), since the base's window
+yields one step less.

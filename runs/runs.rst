@@ -64,4 +64,5 @@ working tree just before it, and their databases are not kept.
 .. include:: equiv-chain.rst
 .. include:: fill.rst
 .. include:: release-34e6c32.rst
+.. include:: release-5734b47.rst
 .. include:: decks.rst
