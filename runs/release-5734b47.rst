@@ -21,4 +21,14 @@ Step   Time         What ran, and result
                     setup at slow +0.028, +0.023 and +0.023 ns.
 3      18:41-       ``make decks-eco2 DECKS_RUN='signoff run'``, alone
                     (runs/decks.rst).
+4      19:28-20:00  ``make THREADS=4 views-eco2 views-aoa views-eco1`` beside
+                    it: the views of the present fill.
+5      19:41-19:49  ``make signoff-eco2 SIGNOFF_FLAGS=--release`` beside the
+                    decks run, started with an out-of-memory score of 1000
+                    so that the kernel would take it and not the decks run:
+                    the kernel killed it at 19:49 (sign-off's own process at
+                    12 GB and growing, the machine's 47 GB used up). No
+                    verdict; the checks that had ended passed (lock, rebuilt,
+                    design, size, bench, structure, placement, antenna,
+                    crossings, coverage).
 =====  ===========  ==========================================================
