@@ -140,4 +140,34 @@ Second revision, present fill (commit 5734b47)
 
 ``make decks-eco2 DECKS_RUN='signoff run'`` on the checkout of
 runs/release-5734b47.rst, started at 18:41 with nothing else running,
-patience 2 (each part's time-out 360 minutes). Result: not ended yet.
+patience 2 (each part's time-out 360 minutes). From 19:41 a release run
+(killed for memory at 19:49), from 20:10 a CI run on a clean clone and from
+21:12 the second revision's release run ran beside it, each with an
+out-of-memory score of 1000. Parts, with start and end from the files of
+``build/signoff/aoa-eco2-decks/drc``:
+
+======================================  ===========  ========  ==============
+Part                                    Time         Minutes   Markers
+======================================  ===========  ========  ==============
+LU.c with LU.c1                         18:55-20:43  108       0
+LU.a                                    18:55-19:21  26        0
+LU.d                                    18:55-19:45  50        0
+LU.d1                                   20:10-21:07  57        0
+metal, via, TopMetal, filler and slit   19:43-20:10  27        0
+main deck, back end (tiles)             19:21-19:43  22        0
+main deck, wells                        19:45-19:58  13        0
+main deck, front end (tiles)            19:58-20:19  21        0
+density                                 18:55-19:28  33        TM2.c only
+the rest of the extra rules (AFil,      18:55-       \         not ended at
+NW, pSD, Cnt and others: 179 rules)                            the time of
+                                                               writing
+======================================  ===========  ========  ==============
+
+The metal and filler group is clean on the present fill, so the kit's deck
+confirms T5's fix on this revision. Density, from the kit's density deck in
+this run: Activ 36.56%, GatPoly 22.78%, Metal1 36.78%, Metal2 37.62%, Metal3
+36.51%, Metal4 40.84%, Metal5 46.11%, TopMetal1 51.91%; no window marker,
+so M4Fil.h (T6) is gone on this revision, and TM2.c (the chip's layer,
+``signoff/pending``) is the only density marker. The own measurement gave
+the same global figures (runs/fill.rst). Memory of the run: 27 GB at most
+(19:27), and about 11 GB once only two parts ran.
