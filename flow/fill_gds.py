@@ -212,7 +212,8 @@ def fill_layer(job):
                     for window, drawn in zip(windows, drawn_area)]
 
         for scale in RELIEF:
-            low = [window for window, density in zip(windows, densities(fill)) if density < DENSITY_TARGET]
+            before = densities(fill)
+            low = [window for window, density in zip(windows, before) if density < DENSITY_TARGET]
             if not low:
                 break
             # The grid's whole pitch cells inside the low windows change
@@ -228,8 +229,9 @@ def fill_layer(job):
             looser, looser_dropped = fill_of(free - critical_keepout(keepout, name, scale, um))
             fill = (fill - cells) + (looser & cells)
             dropped = dropped.not_inside(cells) + looser_dropped.inside(cells)
-            print(f"{name}: {len(low)} windows under {DENSITY_TARGET}% (lowest {min(densities(fill)):.2f}%) "
-                  f"take the keep-outs at {scale} of the set figures", flush=True)
+            print(f"{name}: {len(low)} windows under {DENSITY_TARGET}% (lowest {min(before):.2f}%) "
+                  f"take the keep-outs at {scale} of the set figures; lowest window after: {min(densities(fill)):.2f}%",
+                  flush=True)
         lowest = min(densities(fill))
     else:
         fill, dropped = fill_of(free)
