@@ -196,8 +196,11 @@ under 26%, every grid square wholly inside it takes the fill drawn with the
 keep-outs scaled to three quarters, then a half, a quarter and none, one
 step at a time for the windows still under 26% (specification, section
 Fill). ``make fill`` on the checkout of 5734b47 (build folder of ad5e980's
-layouts), from ``build/REVISION/logs/fill_gds.log``; the log gives the
-lowest window after each step:
+layouts), from ``build/REVISION/logs/fill_gds.log``. That log printed, as
+its lowest figure, the window after each step; since commit 0b8b29f it
+prints the lowest window before and after each step, and ``make fill`` on
+a fresh build folder of 0b8b29f printed the same figures as below and drew
+the same three GDS files, byte for byte:
 
 =================  =====================  ===================  ================
 Revision           Metal4 windows under   After each step      Grid squares of
