@@ -171,3 +171,64 @@ so M4Fil.h (T6) is gone on this revision, and TM2.c (the chip's layer,
 ``signoff/pending``) is the only density marker. The own measurement gave
 the same global figures (runs/fill.rst). Memory of the run: 27 GB at most
 (19:27), and about 11 GB once only two parts ran.
+
+The rest of the extra rules had run 165 minutes when the machine was
+replaced and the run ended with it: **no verdict** on this revision.
+
+Base, present fill (commit 72df6e3): first verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/aoa_decks.toml -j 8 --only drc`` (the command of
+``make decks-base``, without the lock) on a new machine: checkout of
+0b8b29f, later 72df6e3 (documents only), with a fresh build folder, whose
+``make fill`` drew the same three filled GDS files as 5734b47, byte for
+byte (runs/fill.rst). Patience 2, so each part had 360 minutes. Started
+22:04, ended 02:16 (4 hours 11 minutes; the first 17 minutes read the GDS
+and held it to the database). Beside it ran three release runs that the
+kernel killed for memory (runs/release-72df6e3.rst) and, for 30 minutes,
+an exploratory copy of the rest of the extra rules.
+
+**Verdict: SIGNOFF PARTIAL (``--only drc``), drc OPEN, 3 of 4 items
+passed; the one item that failed is TM2.c, on the pending list.** Every
+rule of the main deck and of the extra deck passed, and the density deck
+gave TM2.c alone. Parts, from the files of ``build/signoff/aoa-decks/drc``:
+
+======================================  ===========  ========  ==============
+Part                                    Time         Minutes   Markers
+======================================  ===========  ========  ==============
+the rest of the extra rules (179        22:22-02:15  233       0
+rules: AFil, NW, pSD, Cnt, Seal and
+others)
+LU.c with LU.c1                         22:22-00:38  136       0
+LU.a                                    22:22-22:53  31        0
+LU.d                                    22:22-23:24  62        0
+LU.d1                                   23:58-01:02  64        0
+metal, via, TopMetal, filler and slit   23:18-23:58  40        0
+main deck, back end (tiles)             22:53-23:18  25        0
+main deck, wells                        23:24-23:45  21        0
+main deck, front end (tiles)            23:45-00:10  25        0
+density                                 22:22-23:08  46        TM2.c only
+======================================  ===========  ========  ==============
+
+The rest of the extra rules runs flat on one core and sets the time: from
+00:38 to 02:15 nothing else of the deck ran. The exploratory copy, with a
+line printed after each of its 375 derived layers, showed why: in flat
+mode (sign-off's setting for this part) it derived 4 layers in the 8
+minutes after reading the GDS, one boolean of two front-end layers over
+the whole die taking 4 minutes 46 seconds (Activ with GatPoly). The same
+copy in deep mode with 4 threads derived 84 in the first 14 minutes; it was
+stopped then for memory, so no time of the whole part in deep mode is
+known, and its markers were not read.
+
+Density of the base on the present fill, from the kit's density deck in
+this run: Activ 36.55%, GatPoly 22.80%, Metal1 36.79%, Metal2 38.07%,
+Metal3 37.25%, Metal4 41.18%, Metal5 47.35%, TopMetal1 51.91%, TopMetal2
+0.00% (TM2.c); no window marker. The own measurement gave the same
+global figures on every metal (runs/fill.rst). The metal and filler group
+is clean, which confirms T5's fix on the base too.
+
+Memory: the run held 25 to 27 GB while four parts ran (22:22 to 00:10), 17
+GB with three, and 13.5 GB (its own process 5.7 GB, the rest of the extra
+rules 6.2 to 7.8 GB) from 01:02. A release run of sign-off alone needs
+about 35 GB at its DRC and LVS checks (its own process 19.7 GB), so none
+fits beside any part of a decks run on this machine's 47 GB.
