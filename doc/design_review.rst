@@ -249,9 +249,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        with the extra rules, which sign-off splits into six parts on more
        than two cores.
      - ``make decks-base``, ``decks-eco1``, ``decks-eco2`` in ``make
-       signoff`` (runs/decks.rst); open: no run has a verdict, and the
-       second revision's run on the fill of ad5e980 had not ended at
-       landing (README)
+       signoff`` (runs/decks.rst): the base's run on the present fill
+       passed every rule of the main and extra decks (72df6e3); open for
+       the two revisions, whose runs have no verdict (README)
    * - T2
      - Metal density was never checked, and the GDS had no fill: Activ,
        Metal1 to Metal5 and TopMetal1 were under the kit's minimum.
@@ -259,9 +259,10 @@ first run of the whole rule deck on a filled GDS then found a fifth case
      - ``make fill`` draws Activ and metal fill in each revision's GDS
        (specification, section Fill); the same runs check the kit's density
        rules. TopMetal2 stays the chip's, a listed miss.
-     - the decks runs above (open), and each release run's ``drc`` and
-       ``lvs`` on the filled GDS: the base's on the first fill passed
-       (runs/release-34e6c32.rst); the revisions' are open
+     - the decks runs above: the base's density passed but TM2.c (listed),
+       the revisions' are open; and each release run's ``drc`` and ``lvs``
+       on the filled GDS: the base's on the present fill passed
+       (runs/release-72df6e3.rst), the revisions' are open
    * - T3
      - The block's timing was signed off without the fill's capacitance.
      - high
@@ -286,7 +287,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
      - The fill stage drops every shape that holds such a place, and
        measures width and spacing of every fill after ``make fill``.
      - ``scripts/fill_rules.py`` in ``make fill`` and CI, self-test
-       ``fill_rules``; the decks runs of record (runs/decks.rst)
+       ``fill_rules``; the decks runs of record (runs/decks.rst): the
+       metal and filler group found no marker on the base and the second
+       revision; the first revision's is open
    * - T6
      - With the fill of ad5e980, the second revision's Metal4 falls under
        the kit's 25% minimum in two 800 um windows in the middle of the die
@@ -299,7 +302,8 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        fill of keep-outs scaled to three quarters, a half, a quarter, then
        none (specification, section Fill). Lowest Metal4 window now
        26.39%, 26.67% and 26.67%; timing with fill passes on all three
-       (runs/fill.rst). Confirmation by the kit's density deck is open.
+       (runs/fill.rst). The kit's density deck gave no window marker on
+       the base and the second revision; the first revision's is open.
      - ``scripts/fill_density.py`` in ``make fill`` (self-test
        ``fill_density``; on the old fill it gave the deck's two windows and
        global figures), ``make fill-timing``, and the decks runs
