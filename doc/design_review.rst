@@ -261,8 +261,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        rules. TopMetal2 stays the chip's, a listed miss.
      - the decks runs above: the base's density passed but TM2.c (listed),
        the revisions' are open; and each release run's ``drc`` and ``lvs``
-       on the filled GDS: the base's on the present fill passed
-       (runs/release-72df6e3.rst), the revisions' are open
+       on the filled GDS: the base's and the first revision's on the
+       present fill passed (runs/release-72df6e3.rst), the second
+       revision's is open
    * - T3
      - The block's timing was signed off without the fill's capacitance.
      - high

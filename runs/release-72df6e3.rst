@@ -47,7 +47,14 @@ Step   Time         What ran, and result
                     frozen, levels, faults; record passed). It wrote the
                     base's manifest, which now lists the filled GDS, and the
                     IR-drop report, unchanged.
-9      03:35-       ``make signoff-eco1 SIGNOFF_FLAGS=--release``, alone.
+9      03:35-04:38  ``make signoff-eco1 SIGNOFF_FLAGS=--release``, alone:
+                    **SIGNOFF PASS, 32 checks** (not applicable: levels,
+                    faults; frozen and record passed), setup slack 0.177 ns,
+                    hold 0.021 ns, power 117.1 mW. It wrote the first
+                    revision's manifest, which now lists its filled GDS, and
+                    its IR-drop report, unchanged. The second revision's
+                    release run, next in line, was not started: it would
+                    have ended after the session.
 =====  ===========  ==========================================================
 
 Excerpt of the base's report (step 8), check and seconds from its start:

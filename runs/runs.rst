@@ -35,7 +35,7 @@ signoff-3e8484f                 GDS             +0.177    0          +0.021    0
 release-8c899c0                 GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
 release-af42eea                 GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
 release-34e6c32 (base, fill)    GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
-release-72df6e3 (base, fill)    GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
+release-72df6e3 (base, eco1)    GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
 ``signoff.csv`` holds the main figures of the last record run of each
