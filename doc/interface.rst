@@ -12,7 +12,9 @@ Ports
 All ports are synchronous to ``core_clk`` except the AHB-Lite group, ``irq``
 and ``fabric_rst_n``, which belong to ``fabric_clk``. Budgets count from the
 mean clock arrival at the block's registers, with each input driven by an
-sg13g2_buf_4 and each output loaded with 20 fF.
+sg13g2_buf_4 and each output loaded with 20 fF. In functional mode
+``core_clk`` runs at 160 MHz and ``fabric_clk`` at 80 MHz, with any phase
+between them.
 
 =====================  =====  =====  =========  ======================================================
 Port                   Dir    Width  Side       Function
@@ -65,8 +67,10 @@ Samples
 
 ``smp_valid`` is high for one ``core_clk`` cycle per sample, with all six
 elements' samples on ``smp_data``. The array delivers 16 MSps, one strobe
-every 10 cycles. Strobes must be at least 4 cycles apart. The first strobe
-after the core reset is sample 0.
+every 10 cycles. Strobes must be at least 4 cycles apart. Strobes are
+ignored until the core has left reset: the first strobe sampled at the
+fourth ``core_clk`` rising edge after ``core_rst_n`` rises, or later, is
+sample 0.
 
 Descriptors
 -----------
@@ -81,10 +85,12 @@ counted up to the last strobe before the cycle in which ``dsc_valid`` first
 rises for this descriptor. An age of 0 says that the reply's first sample was
 the last one strobed before that cycle. The block adds every strobe that
 arrives while the descriptor waits, at the port and in its queue, so the
-demodulator needs no shared time base. A reply is correlated only if, when
-its turn comes, it lies completely in the ring and has not been overwritten.
-Otherwise its report has the verdict overrun. Ages of 4095 or more always
-give overrun.
+demodulator needs no shared time base. A reply is correlated when, at its
+take, its age is at least L + 16 and at most 2944 samples (L is 1920 for a
+long reply and 1024 for a short one) and its first sample was strobed after
+the last core reset, so a descriptor is presented with an age of at least
+1936 (long) or 1040 (short). Otherwise its report has the verdict overrun.
+Ages of 4095 or more always give overrun.
 
 ``dsc_bits`` holds the decoded bits with the first transmitted bit in bit
 111. A short reply uses bits 111:56. The base design does not read
@@ -241,8 +247,10 @@ reports in flight are lost. While the core is in reset ``dsc_ready``,
 ERROR; a transfer that was waiting when the core reset began also ends with
 ERROR. The core leaves reset at the third ``core_clk`` rising edge after
 ``core_rst_n`` rises (two synchronizer stages and one stage that carries the
-release to each unit); the ready and valid outputs are low until then. The
-first sample strobed after the release is sample 0 again.
+release to each unit); the ready and valid outputs are low until then.
+Strobes are ignored until the core has left reset, and the first strobe
+sampled at the fourth ``core_clk`` rising edge after ``core_rst_n`` rises,
+or later, is sample 0 again.
 
 A fabric reset alone clears only the AHB front end. The core keeps
 processing and no report is lost. A write that had already crossed to the

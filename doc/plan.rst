@@ -44,7 +44,7 @@ low. In shift mode both are high and both clocks run at 20 MHz.
 stage resets only the bridge's core side and is the level that the fabric
 side sees. Every other unit (the register block, capture, the sequencer, the
 report queue, the solver, the validator, and each ring, pair and screening
-engine) takes a registered copy of the second stage, 30 copies in all, which
+engine) takes a registered copy of the second stage, 31 copies in all, which
 assert with ``core_rst_n`` and all release one cycle after the second stage.
 Each copy drives only its own unit's reset pins. With a single release net
 the placed design's recovery paths ran through a chain of 36 buffers across

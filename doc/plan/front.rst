@@ -182,9 +182,9 @@ oldest end, 128        the reply's first word is written over only when sample
 
 A long reply is therefore correlated only when it is taken between 1936 and
 2944 samples after its start, which leaves 1008 samples (63 µs) of queueing
-after the earliest start. The demodulator must present a descriptor no
-earlier than 16 samples after its reply ends, or an idle sequencer takes it
-at once and reports it as overrun.
+after the earliest start. The demodulator must present a descriptor with an
+age of at least L + 16 samples, or an idle sequencer takes it at once and
+reports it as overrun.
 
 Descriptor queue and sizing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,7 +45,8 @@ Offset                  Name                   Access    Reset           Fields
 0x070 + 4k, k = 0..8    ATTITUDE               RW, S     identity        bits 15:0, signed Q1.14, M[r][c] at k = 3r + c,
                                                                          16384 at k = 0, 4, 8 and 0 elsewhere
 0x0A0 + 4b, b = 0..14   CAL_OFFSET             RW        0               bits 15:0, offset of baseline b, one turn = 65536
-0x0E0                   REPORT_COUNT           RO        0               reports sent
+0x0E0                   REPORT_COUNT           RO        0               reports made, counted as each enters the report
+                                                                         queue
 0x0E4                   OVERRUN_COUNT          RO        0               overrun verdicts
 0x0E8                   POS_DROPPED_COUNT      RO        0               claimed positions dropped
 0x0EC                   POS_TIMEOUT_COUNT      RO        0               position timeouts
