@@ -68,22 +68,38 @@ module descriptor_queue
 
   assign head_valid = used != 3'd0;
 
-  // strobes while the descriptor waits at the port
+  // Strobes while the descriptor waits at the port. The strobe seen in a
+  // descriptor's first valid cycle is that of the sample strobed in the cycle
+  // before, which dsc_age already counts, so it is left out: the first valid
+  // cycle is one in which dsc_valid is high and was not high without an
+  // acceptance in the cycle before.
+  logic        waiting;
+  logic        port_strobe;
   logic [11:0] port_wait;
   logic [11:0] port_total;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= dsc_valid && !accept;
+    end
+  end
+
+  assign port_strobe = strobe && waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_wait <= '0;
     end else if (!dsc_valid || accept) begin
       port_wait <= '0;
-    end else if (strobe && port_wait != AGE_LIMIT) begin
+    end else if (port_strobe && port_wait != AGE_LIMIT) begin
       port_wait <= port_wait + 12'd1;
     end
   end
 
-  // the acceptance cycle's strobe still counts at the port
-  assign port_total = (strobe && port_wait != AGE_LIMIT) ? port_wait + 12'd1 : port_wait;
+  // the acceptance cycle's strobe still counts at the port, unless it is the first valid cycle's
+  assign port_total = (port_strobe && port_wait != AGE_LIMIT) ? port_wait + 12'd1 : port_wait;
 
   // entries
   logic [7:0]   entry_tag [DEPTH];

@@ -113,12 +113,20 @@ Time base and descriptor age
 The demodulator and the core share no time base. A descriptor gives the
 reply's start as an age in samples: age 0 means that the reply's first sample
 is the last sample strobed before the cycle in which ``dsc_valid`` first
-rises. The core keeps the age up to date while the descriptor waits:
+rises. The core keeps the age up to date while the descriptor waits, from
+capture's ``strobe``, which is ``smp_valid`` registered, so that each
+sample's strobe reaches the queue one cycle after the sample:
 
-- every strobe from the first valid cycle to the acceptance cycle, both
-  included, is added at the port,
+- every strobe after the first valid cycle, up to and including the
+  acceptance cycle, is added at the port,
 - every strobe after the acceptance cycle is added in the queue, up to and
   including the cycle in which the sequencer takes the descriptor.
+
+The strobe in the first valid cycle is left out, because it belongs to the
+sample strobed in the cycle before, which ``dsc_age`` already counts. The
+queue marks the first valid cycle with a register that holds ``dsc_valid``
+high and not accepted, so a cycle with ``dsc_valid`` high is the first valid
+cycle when that register is low.
 
 The internal age A saturates at 4095 (``AGE_MAX``), and so do the count at
 the port and the count in each queue entry. A ``dsc_age`` above 4095 enters
@@ -135,13 +143,16 @@ reply's first sample index is then ``sample_count - 1 - A``, and
 3072, the sequencer keeps its own ring position from ``strobe``, modulo 3072,
 and takes the reply's first ring position as that position less 1 + A.
 
-For example, take samples every 10 cycles, strobed in cycles 0, 10, 20 and
-so on. A descriptor that rises in cycle 1 with age 100 starts 100 samples
-before the sample strobed in cycle 0. If it is accepted in cycle 20, the
-strobes of cycles 10 and 20 count at the port and it enters the queue with
-age 102. If the sequencer takes it in cycle 60, the strobes of cycles 30 to
-60 make it 106, and since ``sample_count`` in cycle 60 counts six samples
-more than in cycle 0, ``sample_count - 1 - 106`` gives the same first sample.
+For example, take samples every 10 cycles, with ``smp_valid`` high in
+cycles 0, 10, 20 and so on, so that ``strobe`` is high in cycles 1, 11, 21
+and so on. Call the sample strobed in cycle 0 sample s. A descriptor that
+rises in cycle 1 with age 100 starts at sample s - 100. The strobe of
+cycle 1 is sample s, which the age already counts, so it is left out. If the
+descriptor is accepted in cycle 20, the strobe of cycle 11 counts at the port
+and it enters the queue with age 101. If the sequencer takes it in cycle 61,
+the strobes of cycles 21 to 61 make it 106. ``sample_count`` then counts
+samples up to s + 6, so it is s + 7, and ``sample_count - 1 - 106`` gives
+the first sample s - 100.
 
 A core reset restarts ``sample_count``, ``ring_fill``, the write word and
 the sequencer's ring position at zero, and empties the queue and the port
