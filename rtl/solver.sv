@@ -167,12 +167,12 @@ module solver
   // slots and update queue
 
   logic [2:0]  cur_slot;
-  logic [2:0]  queue_slot [4];
-  logic [15:0] queue_u [4];
-  logic [15:0] queue_v [4];
-  logic [1:0]  queue_head;
-  logic [2:0]  queue_count;
-  logic [2:0]  owed;
+  logic [2:0]  queue_slot [8];
+  logic [15:0] queue_u [8];
+  logic [15:0] queue_v [8];
+  logic [2:0]  queue_head;
+  logic [3:0]  queue_count;
+  logic [3:0]  owed;
   logic        release_slot;
   logic        push;
   logic        pop;
@@ -189,11 +189,15 @@ module solver
     end
   end
 
-  assign upd_ready = rst_n && (!upd_apply || queue_count != 3'd4);
+  // The update queue has an entry for each of the eight slots, and a queued
+  // update keeps its slot busy until it is applied, so the queue is never full
+  // when an update comes and the validator is never stopped by it.
+  assign upd_ready = rst_n;
   assign release_slot = upd_valid && upd_ready && !upd_apply;
   assign push = upd_valid && upd_ready && upd_apply;
 
   assert property (@(posedge clk) disable iff (!rst_n) !(upd_valid && upd_ready && !slot_busy[upd_slot]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && queue_count == 4'd8));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,34 +218,34 @@ module solver
         cur_slot <= free_slot;
       end
 
-      queue_count <= queue_count + 3'(push) - 3'(pop);
+      queue_count <= queue_count + 4'(push) - 4'(pop);
       if (pop) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 3'd1;
       end
 
       // updates accepted before the take are applied before this reply's phases are calibrated
       if (take) begin
-        owed <= queue_count - 3'(pop);
-      end else if (pop && owed != 3'd0) begin
-        owed <= owed - 3'd1;
+        owed <= queue_count - 4'(pop);
+      end else if (pop && owed != 4'd0) begin
+        owed <= owed - 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_slot[queue_head + queue_count[1:0]] <= upd_slot;
-      queue_u[queue_head + queue_count[1:0]] <= upd_u;
-      queue_v[queue_head + queue_count[1:0]] <= upd_v;
+      queue_slot[queue_head + queue_count[2:0]] <= upd_slot;
+      queue_u[queue_head + queue_count[2:0]] <= upd_u;
+      queue_v[queue_head + queue_count[2:0]] <= upd_v;
     end
   end
 
   // the head entry's slot is kept in a register of its own for the phase store's read
   always_ff @(posedge clk) begin
-    if (push && queue_count == 3'(pop)) begin
+    if (push && queue_count == 4'(pop)) begin
       head_slot <= upd_slot;
     end else if (pop) begin
-      head_slot <= queue_slot[queue_head + 2'd1];
+      head_slot <= queue_slot[queue_head + 3'd1];
     end
   end
 
@@ -837,8 +841,8 @@ module solver
     assign cal_offset[16*b +: 16] = cal[b];
   end
 
-  assign upd_start = !upd_active && !issue_active && queue_count != 3'd0
-                     && (state == IDLE || state == OUTPUT || (state == FRONT && owed != 3'd0));
+  assign upd_start = !upd_active && !issue_active && queue_count != 4'd0
+                     && (state == IDLE || state == OUTPUT || (state == FRONT && owed != 4'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -992,7 +996,7 @@ module solver
     acc_clear = 1'b0;
     case (state)
       FRONT: begin
-        if (owed == 3'd0 && !upd_active) begin
+        if (owed == 4'd0 && !upd_active) begin
           pass_start = 1'b1;
           pass_next = PASS_GRAM;
           pass_coarse = 1'b1;

@@ -458,7 +458,8 @@ module validator
 
   // Latency check. These registers are read only by the assertions, so
   // synthesis removes them. Latency counts cycles in which the validator runs,
-  // which equals real time while rpt_ready and upd_ready stay high.
+  // which equals real time while the report queue has room (upd_ready is
+  // high whenever the core is out of reset).
   localparam int STAGES = 5;
   localparam int PUSH_LIMIT = 39;
 

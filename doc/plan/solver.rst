@@ -227,13 +227,13 @@ phases. At a take the solver claims the free slot with the lowest number,
 and it takes no reply while all eight are busy.
 
 The validator returns every slot on ``upd_valid`` and ``upd_ready``. With
-``upd_apply`` low the slot is free from the next cycle, and ``upd_ready`` is
-always high for such a return. With ``upd_apply`` high the slot and the
-predicted direction (``upd_u``, ``upd_v``, signed, 1/32768) enter a
-four-entry update queue, and ``upd_ready`` is low only while the queue is
-full. Note that ``upd_ready`` therefore depends on ``upd_apply`` in the same
-cycle, so the validator must hold ``upd_apply`` steady while ``upd_valid``
-is high.
+``upd_apply`` low the slot is free from the next cycle. With ``upd_apply``
+high the slot and the predicted direction (``upd_u``, ``upd_v``, signed,
+1/32768) enter the update queue. The queue has eight entries, one for each
+slot, and a queued update keeps its slot busy until it has been applied, so
+the queue can never be full when an update arrives. ``upd_ready`` is
+therefore high whenever the core is out of reset, and a tight validation
+never stalls the validator, however many come during one solve.
 
 The queue is applied in arrival order. An update of slot s with (U, V)
 changes every offset whose baseline has w_b = 1 in that slot:
@@ -373,5 +373,5 @@ and collinear geometries, overrun records), returns slots in random order
 with random ``upd_apply``, aims AHB writes at update writes, and holds
 ``dir_ready`` low at random. A checker replays the logged transfers through
 the model cycle by cycle and compares every direction field, ``dir_slot``,
-``upd_ready`` and the offsets in every cycle, and it measures the cycle
+the offsets in every cycle, and it measures the cycle
 budget.

@@ -243,7 +243,9 @@ Back-pressure
 ^^^^^^^^^^^^^
 
 The validator runs in a cycle when the report queue has room and the solver
-can take a slot return:
+can take a slot return. The solver's update queue has an entry for every
+slot, so ``upd_ready`` is high whenever the core is out of reset and only
+the report queue stalls the validator:
 
 .. code-block:: text
 
@@ -257,8 +259,7 @@ While ``run`` is low nothing moves: no action, no direction taken, no
 report stage advances, and the timer holds, so no entry is evicted or times
 out during a stall. The report and its slot return complete in the same
 cycle, because ``upd_valid && upd_ready`` equals ``rq_push``. ``upd_valid``
-never depends on ``upd_ready``, and ``upd_apply`` comes from a register that
-holds while ``upd_valid`` waits, as the solver's ``upd_ready`` depends on it.
+never depends on ``upd_ready``.
 ``pos_ready`` is low while the engine holds a position and while the queue is
 full. An engine that already has a position finishes it during a stall and
 holds the result. A long stall thus reaches the solver and the descriptor
@@ -273,8 +274,7 @@ leaves by timeout.
 Latency
 ^^^^^^^
 
-With ``rpt_ready`` and ``upd_ready`` high, a pairing reaches the port within
-35 cycles of the later of the direction's acceptance and the position's
+With ``rpt_ready`` high, a pairing reaches the port within 35 cycles of the later of the direction's acceptance and the position's
 acceptance. That figure comes from two cases:
 
 * Position last, accepted in cycle t. The result is ready in cycle t + 29, and
@@ -294,10 +294,9 @@ every pairing reached the port 35 cycles after its position was accepted.
 An assertion in ``validator`` checks every pairing. It counts the cycles in
 which the validator runs from the later acceptance to the push, and requires
 at most 39. The registers behind it are read only by the assertion, so
-synthesis removes them. Note that the solver holds ``upd_ready`` low while
-its four-entry update queue is full and a tight validation is offered. That
-stalls the validator and can stretch the latency, which is why the figure
-assumes ``upd_ready`` high.
+synthesis removes them. The figure holds for every sequence of tight
+validations: calibration updates wait in the solver's eight-entry queue,
+which is never full, so they never stop the validator.
 
 Report queue
 ^^^^^^^^^^^^
