@@ -143,11 +143,11 @@ module solver
 
   assert property (@(posedge clk) disable iff (!rst_n) !(take && buffer_full));
 
-  // weights
+  // weights: a baseline with no accepted pulse has weight 0 at any N_MIN
   logic [14:0] weight;
 
   for (genvar b = 0; b < NUM_BASE; b++) begin : g_weight
-    assign weight[b] = buf_n[COUNT_W*b +: COUNT_W] >= cfg_n_min;
+    assign weight[b] = buf_n[COUNT_W*b +: COUNT_W] != '0 && buf_n[COUNT_W*b +: COUNT_W] >= cfg_n_min;
   end
 
   // Vectors indexed by a 4-bit baseline number get a zero sixteenth entry, so

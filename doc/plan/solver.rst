@@ -83,7 +83,9 @@ signed, so it lies in [-1/2, 1/2) turn. The offsets cal_b are the
 Weights
 ^^^^^^^
 
-Baseline b has weight w_b = 1 when n_b >= ``cfg_n_min`` and 0 otherwise.
+Baseline b has weight w_b = 1 when n_b >= 1 and n_b >= ``cfg_n_min``, and
+0 otherwise. A baseline with no accepted pulse therefore has weight 0 at any
+``cfg_n_min``, 0 included, since its zero sums give a phase of no meaning.
 The weights are formed in one place, as one signal per baseline, and every
 later use reads them from there: the masks of both solves, the degraded bit
 and, through the slot store, the calibration update. ``dir_degraded`` is set
@@ -316,8 +318,8 @@ Second revision: element disable
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The second revision gives the weights one more condition. Baseline b, which
-joins elements a and c, has w_b = 1 only when n_b >= ``cfg_n_min`` and
-neither bit a nor bit c of ``cfg_element_disable`` is set. Disabling element 4,
+joins elements a and c, has w_b = 1 only when n_b >= 1, n_b >= ``cfg_n_min``
+and neither bit a nor bit c of ``cfg_element_disable`` is set. Disabling element 4,
 for instance, sets the weights of baselines 3, 7, 10, 12 and 14, the pairs
 (0,4), (1,4), (2,4), (3,4) and (4,5), to 0. Everything else follows from the
 weights as they are formed in the base design:

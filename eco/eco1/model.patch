@@ -171,7 +171,7 @@ index 4c085cb..f018330 100644
  
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index b381dd0..e73c8c4 100644
+index b381dd0..e1b5646 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,6 +1,7 @@
@@ -409,7 +409,7 @@ index b381dd0..e73c8c4 100644
  
      reports = case.finish(expect_count=tag, measure=0b001)
      conflicts = case.event_conflicts(any_tag=True)
-@@ -1761,36 +1803,314 @@ def run_resets(avoid):
+@@ -1761,36 +1803,315 @@ def run_resets(avoid):
      return case, reports
  
  
@@ -651,6 +651,7 @@ index b381dd0..e73c8c4 100644
 +        (False, 0x7FFF, "at"),
 +        (False, W(5, 8) | 1 << 14, "at"),
 +        (True, W(0, 5), "at"),
++        (True, W(0, 127), 0),
 +        (True, W(40, 47), "at"),
 +        (True, W(115, 115), "above"),
 +        (True, W(0, 127), 40),
@@ -744,7 +745,7 @@ index b381dd0..e73c8c4 100644
  RUNS = {
      "workload": run_workload,
      "phases": run_phases,
-@@ -1803,8 +2123,10 @@ RUNS = {
+@@ -1803,8 +2124,10 @@ RUNS = {
      "resets": run_resets,
  }
  
@@ -756,7 +757,7 @@ index b381dd0..e73c8c4 100644
      "eco1_window": run_eco1_window,
  }
  
-@@ -1832,6 +2154,11 @@ def build(name):
+@@ -1832,6 +2155,11 @@ def build(name):
  
  
  def main(argv):

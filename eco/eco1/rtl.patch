@@ -11,7 +11,7 @@ index c3df550..3765f68 100644
      .rd_row           (rd_row),
      .rd_rot           (rd_rot),
 diff --git a/rtl/descriptor_queue.sv b/rtl/descriptor_queue.sv
-index a5ffe60..f3fedbf 100644
+index c34f94a..cfb2d75 100644
 --- a/rtl/descriptor_queue.sv
 +++ b/rtl/descriptor_queue.sv
 @@ -1,7 +1,8 @@
@@ -38,7 +38,7 @@ index a5ffe60..f3fedbf 100644
    input  logic [6:0]   bit_index,
    output logic         head_bit,
    input  logic         release_head
-@@ -92,6 +95,7 @@ module descriptor_queue
+@@ -108,6 +111,7 @@ module descriptor_queue
    logic [111:0] entry_bits [DEPTH];
    logic [11:0]  entry_age [DEPTH];
    logic [11:0]  entry_wait [DEPTH];
@@ -46,7 +46,7 @@ index a5ffe60..f3fedbf 100644
  
    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
      logic         write;
-@@ -101,6 +105,7 @@ module descriptor_queue
+@@ -117,6 +121,7 @@ module descriptor_queue
      logic         pos_expected;
      logic [111:0] bits;
      logic [11:0]  age;
@@ -54,7 +54,7 @@ index a5ffe60..f3fedbf 100644
  
      assign write = accept && write_pointer == 2'(i);
  
-@@ -117,6 +122,7 @@ module descriptor_queue
+@@ -133,6 +138,7 @@ module descriptor_queue
        pos_expected <= dsc_pos_expected;
        bits <= dsc_bits;
        age <= (dsc_age[15:12] != 4'd0) ? AGE_LIMIT : dsc_age[11:0];
@@ -62,7 +62,7 @@ index a5ffe60..f3fedbf 100644
      end
  
      assign entry_tag[i] = tag;
-@@ -124,6 +130,7 @@ module descriptor_queue
+@@ -140,6 +146,7 @@ module descriptor_queue
      assign entry_pos_expected[i] = pos_expected;
      assign entry_bits[i] = bits;
      assign entry_age[i] = age;
@@ -70,7 +70,7 @@ index a5ffe60..f3fedbf 100644
  
      // The count runs in every entry and restarts on a write, so it needs no reset.
      always_ff @(posedge clk) begin
-@@ -142,6 +149,7 @@ module descriptor_queue
+@@ -158,6 +165,7 @@ module descriptor_queue
    assign head_tag = entry_tag[read_pointer];
    assign head_long = entry_long[read_pointer];
    assign head_pos_expected = entry_pos_expected[read_pointer];

@@ -1,4 +1,5 @@
 diff --git a/design.json b/design.json
+index 9ac5a0e..c9fe73e 100644
 --- a/design.json
 +++ b/design.json
 @@ -77,15 +77,16 @@

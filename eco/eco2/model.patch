@@ -90,7 +90,7 @@ index bedd247..287641a 100644
      try:
          regs.read(0x00E)
 diff --git a/model/aoa/solver.py b/model/aoa/solver.py
-index e899cd4..a5b70db 100644
+index 962b927..d5ad4b2 100644
 --- a/model/aoa/solver.py
 +++ b/model/aoa/solver.py
 @@ -114,6 +114,11 @@ def baselines(positions):
@@ -117,13 +117,13 @@ index e899cd4..a5b70db 100644
          return slot
  
      def weights(self, reply):
--        return [1 if reply.n[b] >= self.config.n_min else 0 for b in range(NUM_BASE)]
+-        return [1 if reply.n[b] > 0 and reply.n[b] >= self.config.n_min else 0
 +        enabled = enabled_baselines(self.config.element_disable)
-+        return [1 if reply.n[b] >= self.config.n_min and enabled[b] else 0 for b in range(NUM_BASE)]
++        return [1 if reply.n[b] > 0 and reply.n[b] >= self.config.n_min and enabled[b] else 0
+                 for b in range(NUM_BASE)]
  
      def solve(self):
-         reply, slot = self.reply, self.slot
-@@ -487,6 +494,37 @@ def _self_test():
+@@ -497,6 +504,37 @@ def _self_test():
      caught = abs(result.u - 0.35 * 2048) > 3
      check("wrong expectation caught", caught)
  
@@ -237,7 +237,7 @@ index f018330..afd9778 100644
          failures.append("a reply with every pulse blocked keeps a refined arrival time")
      return failures
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index e73c8c4..3c73f2d 100644
+index e1b5646..ce122ce 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,6 +1,7 @@
@@ -564,7 +564,7 @@ index e73c8c4..3c73f2d 100644
      other.take(reply)
      d = other.solve()
      return (d.status, d.degraded, d.u, d.v, d.arrival)
-@@ -2111,6 +2216,430 @@ def window_as_planned(case, c, fruit, n_expected, late_half, allow):
+@@ -2112,6 +2217,430 @@ def window_as_planned(case, c, fruit, n_expected, late_half, allow):
      return True
  
  
@@ -630,7 +630,7 @@ index e73c8c4..3c73f2d 100644
 +                                                         self.case.block.solver.cal)
 +        if degraded_mask is not None:
 +            enabled = solver.enabled_baselines(degraded_mask)
-+            degraded = int(not all(st.n >= config.n_min and enabled[b]
++            degraded = int(not all(st.n > 0 and st.n >= config.n_min and enabled[b]
 +                                   for b, st in enumerate(states)))
 +        if arrival_enabled:
 +            enabled = solver.enabled_baselines(mask)
@@ -995,7 +995,7 @@ index e73c8c4..3c73f2d 100644
  RUNS = {
      "workload": run_workload,
      "phases": run_phases,
-@@ -2128,6 +2657,11 @@ LATE_CHANGE_RUNS = {
+@@ -2129,6 +2658,11 @@ LATE_CHANGE_RUNS = {
      "eco1_workload": functools.partial(run_workload, revision=top.PULSE_WINDOW),
      "eco1_tables": functools.partial(run_tables, revision=top.PULSE_WINDOW),
      "eco1_window": run_eco1_window,

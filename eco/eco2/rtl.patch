@@ -73,7 +73,7 @@ index 9576b03..fcb4da1 100644
        if (reg_addr == SHADOW_WORD[i]) begin
          read_value |= shadow_word[i];
 diff --git a/rtl/solver.sv b/rtl/solver.sv
-index 635948b..e3a12ba 100644
+index d6c7a64..15170e3 100644
 --- a/rtl/solver.sv
 +++ b/rtl/solver.sv
 @@ -16,6 +16,7 @@ module solver
@@ -85,7 +85,7 @@ index 635948b..e3a12ba 100644
    // reply from the sequencer and screening
    input  logic         rep_valid,
 @@ -150,6 +151,17 @@ module solver
-     assign weight[b] = buf_n[COUNT_W*b +: COUNT_W] >= cfg_n_min;
+     assign weight[b] = buf_n[COUNT_W*b +: COUNT_W] != '0 && buf_n[COUNT_W*b +: COUNT_W] >= cfg_n_min;
    end
  
 +  // A disabled element takes its five baselines out of the solves and the
@@ -102,7 +102,7 @@ index 635948b..e3a12ba 100644
    // Vectors indexed by a 4-bit baseline number get a zero sixteenth entry, so
    // that no select can pass the end of its vector.
    logic [16*S_W-1:0] sums_padded;
-@@ -364,7 +376,7 @@ module solver
+@@ -368,7 +380,7 @@ module solver
      .phase_odd    (engine_phase[1]),
      .weight_write (loaded),
      .weight_slot  (cur_slot),
@@ -111,7 +111,7 @@ index 635948b..e3a12ba 100644
      .phase_read_slot  (read_slot),
      .phase_read_base  (read_base),
      .weight_read_slot (weight_slot),
-@@ -1248,7 +1260,7 @@ module solver
+@@ -1252,7 +1264,7 @@ module solver
  
    always_ff @(posedge clk) begin
      if (loaded) begin

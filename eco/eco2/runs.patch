@@ -1,4 +1,5 @@
 diff --git a/design.json b/design.json
+index c9fe73e..23bd938 100644
 --- a/design.json
 +++ b/design.json
 @@ -77,16 +77,18 @@

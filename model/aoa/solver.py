@@ -259,7 +259,8 @@ class Solver:
         return slot
 
     def weights(self, reply):
-        return [1 if reply.n[b] >= self.config.n_min else 0 for b in range(NUM_BASE)]
+        return [1 if reply.n[b] > 0 and reply.n[b] >= self.config.n_min else 0
+                for b in range(NUM_BASE)]
 
     def solve(self):
         reply, slot = self.reply, self.slot
@@ -444,6 +445,15 @@ def _self_test():
     solver.take(reply)
     result = solver.solve()
     check("degraded", result.degraded == 1 and result.status == DIR_SOLVED)
+    solver.release(result.slot)
+
+    # a baseline without an accepted pulse has no weight, even at n_min 0
+    solver = Solver(Config(n_min=0, ref_mask=0b11, cal_gain=2, elem_pos=pack_positions(positions)))
+    counts = [0] * NUM_BASE
+    solver.take(Reply(s=[(0, 0)] * NUM_BASE, n=counts))
+    result = solver.solve()
+    check("no pulse, no weight", result.weights == [0] * NUM_BASE and result.degraded == 1
+          and (result.status, result.u, result.v) == (DIR_UNSOLVED, 0, 0))
     solver.release(result.slot)
 
     # arrival: all late energy moves the time by +7, all early by -8
