@@ -18,11 +18,14 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The macro's read data pins carry a capacitance limit of 6.4e-14 pF, a unit
-# slip for 64 fF, which no wire meets. Sign-off holds them to this design
-# limit instead, the cells' own 0.3 pF. Each of them drives one DOUT register
-# at the pin, about 5 fF.
+# design limit, the cells' own
 set_max_capacitance 0.3 [current_design]
+
+# The SRAM's read data pins are held to the macro's own limit, 64 fF, up to
+# which its clock-to-output table is characterised. The Liberty that the flow
+# reads writes that limit as 6.4e-14, a unit slip, so sign-off lists the pins
+# and holds them to this line instead.
+set_max_capacitance 0.064 [get_pins {*u_macro/A_DOUT*}]
 
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl

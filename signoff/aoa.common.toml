@@ -126,4 +126,4 @@ output_ns = [0.0, 5.6]
 
 [[timing.macro_pin]]
 name = ["*u_macro/A_DOUT*"]
-reason = "the macro's Liberty limits A_DOUT to 6.4e-14 pF, a unit slip for 64 fF that no wire meets; each pin drives one DOUT register at the pin (about 5 fF), under the SDC's design limit"
+reason = "the Liberty that the flow reads limits A_DOUT to 6.4e-14, a unit slip for the macro's 0.064 pF that no wire meets; the SDC holds each A_DOUT pin to 0.064 pF, the macro's own limit"
