@@ -50,6 +50,16 @@ step route {
   eco::route_touched
 }
 
+# The repair sees the new nets through estimates. Where the routed wires
+# then miss hold, as a port that fans out to several new flops can, one more
+# round of repair and routing works on the extracted wires.
+step hold {
+  if {[eco::hold_missed]} {
+    eco::repair_touched
+    eco::route_touched
+  }
+}
+
 step report {
   set faults [eco::report $reports/eco.txt]
 }
