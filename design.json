@@ -85,7 +85,8 @@
    "+test=calibration",
    "+test=ahb",
    "+test=resets",
-   "+test=backtoback"
+   "+test=backtoback",
+   "+test=strobe_ages"
   ]
  },
  "spec": "doc/plan.rst",

@@ -137,6 +137,14 @@ age directly, for the ages at and beyond 4095. A descriptor that is waiting
 at the port when a core reset starts is withdrawn and presented again, with a
 new age, after it.
 
+Two options of a descriptor record place its rise next to a strobe instead.
+With the first, ``dsc_valid`` rises in the cycle right after a strobe, so the
+sample of that strobe is the last one that the age counts. With the second,
+``dsc_valid`` rises in a strobe's cycle and stays high after the acceptance,
+and the next descriptor follows in the next cycle with an age that counts that
+strobe. The bench fails the run if the acceptance did not fall in the
+strobe's cycle, because the case would then not test what it was written for.
+
 Case files
 ----------
 
@@ -239,6 +247,10 @@ R1 to R11 are the findings of the design review.
      - 24 short and long replies queued back to back, checked reply by reply
      - R1
      - every report exact
+   * - strobe_ages
+     - one clean long reply from sample 33, strobes every 10 cycles, and eight descriptors of it without positions: one that rises in the cycle right after a strobe and is accepted at once by the empty queue, three in clean cycles that fill the queue, a fifth that rises right after a strobe and waits at the port until the queue has room, one accepted in a strobe's cycle followed in the next cycle by another with ``dsc_valid`` still high, and one taken too old (overrun)
+     - interface, section Descriptors
+     - every report exact, arrival times included, the overrun's being 16 times the reply's start sample
    * - tables
      - 20 replies, a descriptor every 1,000 cycles, with positions up to 12,250 cycles late; a missing position, a position without a reply, a duplicate, a position after its direction timed out, and four directions waiting while their positions come one after another; then, on empty tables, six waiting positions of which the first pairs, a new position that takes its place, and the sixth pairing before the new one's direction comes
      - R6; interface, section Claimed positions; specification, section Tables and pairing
@@ -455,8 +467,8 @@ Running
 -------
 
 The runs are ``+test=workload``, ``phases``, ``garbled``, ``backpressure``,
-``tables``, ``calibration``, ``ahb``, ``resets`` and ``backtoback``, each run
-from the project's root. The two revisions run the lists of the section Runs
+``tables``, ``calibration``, ``ahb``, ``resets``, ``backtoback`` and
+``strobe_ages``, each run from the project's root. The two revisions run the lists of the section Runs
 of the late changes instead. ``+verbose`` prints every transfer and reset. The
 simulator needs the SRAM model of the PDK with ``FUNCTIONAL`` defined. All
 nine runs take about 16 s together in the simulator of the sign-off flow and

@@ -1523,6 +1523,51 @@ def run_calibration(avoid):
     return case, reports
 
 
+# descriptor options of the bench: dsc_valid rises in the cycle right after a strobe, or it rises
+# in a strobe's cycle and stays high after the acceptance, for the next descriptor at once
+DSC_AFTER_STROBE = 2
+DSC_HOLD = 4
+
+
+def next_to_strobe(case, option, tag, reply, **kwargs):
+    """A descriptor whose dsc_valid rises next to a strobe, as the option says."""
+    index = case.descriptor(tag, reply, **kwargs)
+    case.records[-1].options |= option
+    return index
+
+
+def run_strobe_ages(avoid):
+    case = Case("strobe_ages", seed=1111, spacing=(10, 10), noise_bits=2)
+    scene = Scene(case.rng)
+    case.configure(scene, BASE_REGISTERS)
+    rng = case.rng
+
+    # one clean long reply from sample 33, which every descriptor names
+    u, v = random_direction(rng, 0.6)
+    c = case.reply(16 * 33 + rng.randint(1, 15), scene.amplitudes(u, v, 80))
+    case.generate(33 + 3200)
+
+    # rises right after a strobe and is accepted at once by the empty queue
+    index = next_to_strobe(case, DSC_AFTER_STROBE, 1, c, pos_expected=False, at=33 + 1990,
+                           wait_flag=1)
+
+    # three in clean cycles fill the queue, and the fifth rises after a strobe and waits at the port
+    for tag in (2, 3, 4):
+        index = case.descriptor(tag, c, pos_expected=False, after_dsc=index)
+    next_to_strobe(case, DSC_AFTER_STROBE, 5, c, pos_expected=False, after_dsc=index)
+
+    # on an empty queue again, one accepted in a strobe's cycle and the next behind it, whose
+    # first valid cycle is the one after that acceptance
+    next_to_strobe(case, DSC_HOLD, 6, c, pos_expected=False, wait_reports=5)
+    case.descriptor(7, c, pos_expected=False)
+
+    # too old when taken, so the report is an overrun that carries the start alone
+    next_to_strobe(case, DSC_AFTER_STROBE, 8, c, pos_expected=False, at=33 + 3000, wait_reports=7,
+                   expect_overrun=True)
+    reports = case.finish(expect_count=8)
+    return case, reports
+
+
 UNMAPPED = (0x004, 0x034, 0x038, 0x03C, 0x05C, 0x06C, 0x094, 0x09C, 0x0DC, 0x0F4, 0x100, 0x800, 0xFFC)
 
 
@@ -1799,6 +1844,7 @@ RUNS = {
     "tables": run_tables,
     "backpressure": run_backpressure,
     "calibration": run_calibration,
+    "strobe_ages": run_strobe_ages,
     "ahb": run_ahb,
     "resets": run_resets,
 }

@@ -19,6 +19,8 @@ module descriptor_driver
 );
 
   localparam int OPT_AGE_GIVEN = 0;
+  localparam int OPT_AFTER_STROBE = 1;
+  localparam int OPT_HOLD = 2;
 
   record_t queue [$];
   int      current;
@@ -28,10 +30,36 @@ module descriptor_driver
   bit      verbose;
   longint  service_end;
 
+  function automatic bit running();
+    return !core_in_reset && core_cycle >= core_release_cycle + 4;
+  endfunction
+
   // no strobe within two cycles either side, so the age does not hinge on the capture register
   function automatic bit clean_cycle();
-    return core_cycle - last_strobe_cycle >= 2 && next_strobe_cycle - core_cycle >= 2 &&
-           !core_in_reset && core_cycle >= core_release_cycle + 4;
+    return core_cycle - last_strobe_cycle >= 2 && next_strobe_cycle - core_cycle >= 2 && running();
+  endfunction
+
+  // A strobe in this cycle may or may not have been counted yet, depending on the order of
+  // the agents at this edge, so it is taken out.
+  function automatic longint strobed_before();
+    return samples_sent - ((last_strobe_cycle == core_cycle) ? 1 : 0);
+  endfunction
+
+  function automatic bit strobe_cycle();
+    return (last_strobe_cycle == core_cycle || next_strobe_cycle == core_cycle) && running();
+  endfunction
+
+  function automatic bit after_strobe_cycle();
+    return last_strobe_cycle == core_cycle - 1 && running();
+  endfunction
+
+  // the cycle in which the record's dsc_valid may rise
+  function automatic bit rise_cycle(record_t r);
+    if (options(r)[OPT_HOLD])
+      return strobe_cycle();
+    if (options(r)[OPT_AFTER_STROBE])
+      return after_strobe_cycle();
+    return clean_cycle();
   endfunction
 
   function automatic logic [15:0] age_of(record_t r);
@@ -40,7 +68,7 @@ module descriptor_driver
     p = payload(r);
     if (options(r)[OPT_AGE_GIVEN])
       return p[239:224];
-    age = samples_sent - 1 - longint'(p[223:192]);
+    age = strobed_before() - 1 - longint'(p[223:192]);
     if (age < 0) begin
       fail($sformatf("case file: descriptor %0d is presented before its reply starts", current));
       age = 0;
@@ -111,6 +139,15 @@ module descriptor_driver
         dsc_valid <= 1'b0;
         current++;
         gated = 1'b1;
+
+        // the next descriptor follows at once, with dsc_valid still high
+        if (options(queue[current - 1])[OPT_HOLD] && current < queue.size()) begin
+          if (!after_strobe_cycle())
+            fail($sformatf("case file: descriptor %0d was not accepted in a strobe's cycle", current - 1));
+          present(queue[current]);
+          gated = 1'b0;
+          gap_left = -1;
+        end
       end else if (dsc_valid && core_in_reset) begin
         // withdrawn during a core reset and presented again, with a fresh age, after it
         dsc_valid <= 1'b0;
@@ -126,7 +163,7 @@ module descriptor_driver
             gap_left = (wait_dsc(queue[current]) != 0 ? 0 : delay(queue[current])) + random_gap();
         end else if (gap_left > 0) begin
           gap_left--;
-        end else if (clean_cycle()) begin
+        end else if (rise_cycle(queue[current])) begin
           present(queue[current]);
           gated = 1'b0;
           gap_left = -1;
