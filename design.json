@@ -86,7 +86,8 @@
    "+test=ahb",
    "+test=resets",
    "+test=backtoback",
-   "+test=strobe_ages"
+   "+test=strobe_ages",
+   "+test=tight_latency"
   ]
  },
  "spec": "doc/plan.rst",

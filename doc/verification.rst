@@ -255,6 +255,10 @@ R1 to R11 are the findings of the design review.
      - 20 replies, a descriptor every 1,000 cycles, with positions up to 12,250 cycles late; a missing position, a position without a reply, a duplicate, a position after its direction timed out, and four directions waiting while their positions come one after another; then, on empty tables, six waiting positions of which the first pairs, a new position that takes its place, and the sixth pairing before the new one's direction comes
      - R6; interface, section Claimed positions; specification, section Tables and pairing
      - every report exact, counters exact, latency of every measured pairing at most 40 cycles, no stall; the generator first checks the order of the arrivals in the last part
+   * - tight_latency
+     - WINDOW and TIGHT_WINDOW at 65535, TIMEOUT 0 and CAL_GAIN 15. Four directions of one short reply wait in the direction table and a position for a fifth in the position table. ``rpt_ready`` goes low, four overruns of age 1 fill the report queue, and the fifth descriptor and a sixth without position are accepted, so that direction 5 waits at the solver's output while the solver takes reply 6. ``rpt_ready`` then rises 38 cycles after that take and stays high, direction 5 pairs, and the four positions come back to back, so five tight validations update during the solve of reply 6
+     - interface, section Reports; specification, sections Latency and Slots and calibration updates
+     - every report and every offset read exact, and every pairing measured with ``rpt_ready`` held high at most 40 cycles; the generator first checks that reply 6 gives the same report with the five updates applied before its solve
    * - backpressure
      - random ``rpt_ready``, then ``rpt_ready`` held low until the report queue, both tables and the descriptor queue are full, one descriptor held at the port for about 6,200 samples, and ages of 1926, 1990, 2950, 1020 (short), 3000, 4095, 4096 and 65535. TIMEOUT is 8,000, so the four directions held through the stall pair after about 4,000 cycles in which the validator runs, but would expire had the timer run through the 28,000 cycles of the stall
      - R10; interface, sections Reports and Descriptors; specification, section Back-pressure
@@ -271,6 +275,19 @@ R1 to R11 are the findings of the design review.
      - a core reset, a fabric reset and both together in mid-traffic, each followed by a write and a read in the first cycle after the release; a reply captured before a core reset (overrun); 24 fabric and 24 core resets, each a core cycle further into an AHB write than the one before
      - R8, R9; interface, section Resets
      - every mandatory report exact, reports cut off by a core reset absent or exact, every read holds the old or the new value (fabric) or the reset value (core), no hang
+
+The strobe_ages and tight_latency runs fail against the RTL of this revision.
+In strobe_ages the four descriptors whose ``dsc_valid`` rises right after a
+strobe, or right after an acceptance in a strobe's cycle, are placed one
+sample early (``report mismatch: case strobe_ages entry 0 tag 1 field arrival
+expected 528 got 514``, and 512 against 528 for the overrun), while the three
+raised in clean cycles are exact. In tight_latency the fifth tight validation
+finds the solver's four-entry update queue full, and the validator stalls
+until the solve of reply 6 ends (``report for tag 4 left 121 cycles after its
+position with rpt_ready high, limit 40``). Both runs pass on a copy of the RTL
+whose descriptor queue leaves the strobe of a descriptor's first valid cycle
+out of the port count and whose update queue holds eight entries, with every
+report and offset as the model gives them.
 
 Every run also checks, in every cycle, that ``xbus_out`` is ``xbus_in`` of two
 cycles before on random data, that ``dsc_ready``, ``pos_ready`` and
@@ -406,6 +423,15 @@ short one, taken one after another, plus 300 for the solve), with
 ``rpt_ready`` high since well before. The tables run measures the same
 latency and fails above 40 cycles, but prints no figure.
 
+The tight_latency run measures more widely. Every report whose position is
+accepted with ``rpt_ready`` high from then until the report's transfer is
+held to 40 cycles, from the later of the position's acceptance and the
+bench's bound on its direction. The bound counts only while ``rpt_ready`` has
+stayed high since the descriptor's acceptance, because a stall can hold the
+direction back and the ports do not show when it is taken. The run prints
+the number of pairings measured and the worst latency, and fails if it
+measured none.
+
 With the RTL of this revision at 6.25 ns the workload gives 331,950 replies
 per second and a worst latency of 35 cycles.
 
@@ -457,6 +483,10 @@ eco2_calibration, register changed early    ``eco2_calibration: the held update 
                                             with the register's new value``
 eco2_tables without its third reflection    ``eco2_tables: no report shows the phase bits [(10, 0)]
                                             read as constants in the unwrapping``
+tight_latency with CAL_GAIN 0               ``tight_latency: reply 6 gives (276, -585) before the
+                                            updates and (275, -585) after them``
+the descriptor of strobe_ages that holds    ``case file: descriptor 5 was not accepted in a strobe's
+``dsc_valid``, offered to a busy queue      cycle``
 ==========================================  ===========================================================
 
 The three plusargs exist only to show that these checks can fail. The unit
@@ -467,8 +497,8 @@ Running
 -------
 
 The runs are ``+test=workload``, ``phases``, ``garbled``, ``backpressure``,
-``tables``, ``calibration``, ``ahb``, ``resets``, ``backtoback`` and
-``strobe_ages``, each run from the project's root. The two revisions run the lists of the section Runs
+``tables``, ``calibration``, ``ahb``, ``resets``, ``backtoback``,
+``strobe_ages`` and ``tight_latency``, each run from the project's root. The two revisions run the lists of the section Runs
 of the late changes instead. ``+verbose`` prints every transfer and reset. The
 simulator needs the SRAM model of the PDK with ``FUNCTIONAL`` defined. All
 nine runs take about 16 s together in the simulator of the sign-off flow and

@@ -1568,6 +1568,94 @@ def run_strobe_ages(avoid):
     return case, reports
 
 
+class HeldUpdatesCase(Case):
+    """A case whose calibration updates meet one solve on purpose.
+
+    The margin between updates and solves keeps a case from hinging on whether an update comes
+    before or after a take. The run checks instead that the solve it names gives the same
+    report either way, so updates near that solve are not counted.
+    """
+
+    excused_solve = None
+
+    def update_conflicts(self, margin=100):
+        solves = [c for c in self.block.solve_cycles if c != self.excused_solve]
+        tags = set()
+        for r in self.block.reports:
+            if (r["word"] >> 51) & 1 and any(abs(c - r["cycle"]) < margin for c in solves):
+                tags.add(r["tag"])
+        return tags
+
+
+def run_tight_latency(avoid):
+    case = HeldUpdatesCase("tight_latency", seed=1313, spacing=(4, 4), noise_bits=1, dsc_gap=(0, 2),
+                           pos_gap=(0, 0))
+    scene = Scene(case.rng)
+    case.configure(scene, BASE_REGISTERS + [("WINDOW", 65535), ("TIGHT_WINDOW", 65535),
+                                            ("TIMEOUT", 0), ("CAL_GAIN", 15)])
+    c, u, v = short_replies(case, scene, 100, 1, level=80)[0]
+    start = c.start16 // 16
+    case.generate(start + 3700)
+
+    # four directions of one reply wait in the direction table, and a position for a fifth
+    # waits in the position table; its acceptance sets flag 2
+    at = start + 1024 + 16 + 60
+    for tag in range(1, 5):
+        index = case.descriptor(tag, c, at=at, wait_flag=1)
+    fifth_position = case.position(5, scene.claimed(u, v), after_dsc=index, delay=1600)
+    case.records[-1].set_flag = 2
+
+    # rpt_ready low, and four overruns of age 1 fill the report queue
+    case.ready(0, wait_flag=2)
+    stall_start = fifth_position + 40
+    overrun_at = case.sample_at(stall_start) + 20
+    for k in range(4):
+        first = overrun_at + 12 * k
+        index = case.descriptor(7 + k, None, pos_expected=False, start=first, at=first + 2,
+                                wait_flag=2, expect_overrun=True)
+
+    # Direction 5 then waits at the solver's output while the solver takes reply 6, and
+    # rpt_ready rises soon after that take, so that its own pairing and the four positions
+    # that follow all update during the solve of reply 6.
+    fifth = case.descriptor(5, c, after_dsc=index, delay=60)
+    sixth = case.descriptor(6, c, pos_expected=False, after_dsc=fifth)
+    rise_delay = 550
+    rise = case.dscs[sixth]["accept"] + rise_delay
+    case.ready(100, wait_dsc=sixth + 1, delay=rise_delay)
+    case.block.validator.rpt_ready = lambda cycle, a=stall_start, b=rise: not (a <= cycle < b)
+    for tag in range(1, 5):
+        case.position(tag, scene.claimed(u, v), wait_reports=5)
+
+    # The model refuses a fifth queued update, where the block stalls the validator. Five
+    # updates queue here within one solve, so the model gets an entry for each slot.
+    depth = solver.QUEUE_DEPTH
+    solver.QUEUE_DEPTH = solver.NUM_SLOTS
+    try:
+        reports = case.finish(expect_count=10, measure=0b1000)
+
+        # offsets once the five queued updates have been applied
+        case.ahb(AHB_IDLE, count=200, wait_reports=10)
+        read_offsets(case, 10)
+    finally:
+        solver.QUEUE_DEPTH = depth
+
+    # reply 6 gives the same report with the five updates applied before its solve
+    reply = top.make_reply(case.sample, 6, start, c.bits, c.long, 0, case.block.regs.cfg("TAN_LIMIT"))
+    other = solver.Solver(case.block.solver_config())
+    other.cal = list(case.block.solver.cal)
+    other.take(reply)
+    direction = other.solve()
+    word = [r["word"] for r in reports if r["tag"] == 6][0]
+    got = validator.unpack_report(word)
+    if (got["u"], got["v"]) != (direction.u, direction.v):
+        raise RuntimeError(f"tight_latency: reply 6 gives ({got['u']}, {got['v']}) before the updates "
+                           f"and ({direction.u}, {direction.v}) after them")
+    case.excused_solve = case.block.solve_cycles[-1]
+    case.notes.append(f"reply 6 gives ({got['u']}, {got['v']}) with the updates before or after "
+                      "its solve")
+    return case, reports
+
+
 UNMAPPED = (0x004, 0x034, 0x038, 0x03C, 0x05C, 0x06C, 0x094, 0x09C, 0x0DC, 0x0F4, 0x100, 0x800, 0xFFC)
 
 
@@ -1845,6 +1933,7 @@ RUNS = {
     "backpressure": run_backpressure,
     "calibration": run_calibration,
     "strobe_ages": run_strobe_ages,
+    "tight_latency": run_tight_latency,
     "ahb": run_ahb,
     "resets": run_resets,
 }

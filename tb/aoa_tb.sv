@@ -352,6 +352,13 @@ module aoa_tb;
       else
         $display("FIGURE report_latency_cycles %0d", u_reports.worst_latency);
     end
+    if (params[PARAM_MEASURE][3]) begin
+      if (u_reports.held_latency_count == 0)
+        fail("latency: no pairing was measured with rpt_ready held high");
+      else
+        note($sformatf("latency with rpt_ready held high: %0d pairings, worst %0d cycles",
+                       u_reports.held_latency_count, u_reports.worst_held_latency));
+    end
     if (params[PARAM_MEASURE][2] && overrun_count != 0)
       fail($sformatf("%0d replies overrun in the workload", overrun_count));
   endtask

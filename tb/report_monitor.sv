@@ -26,6 +26,9 @@ module report_monitor
   logic [63:0] waiting_data;
   int          worst_latency;
   int          latency_count;
+  int          worst_held_latency;
+  int          held_latency_count;
+  longint      held_measured [int];
   bit          verbose;
 
   initial begin
@@ -38,6 +41,8 @@ module report_monitor
     waiting_data = '0;
     worst_latency = -1;
     latency_count = 0;
+    worst_held_latency = -1;
+    held_latency_count = 0;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("latency_limit=%d", latency_limit))
       latency_limit = LATENCY_LIMIT;
@@ -71,6 +76,38 @@ module report_monitor
                      tag, latency, latency_limit));
   endfunction
 
+  // Latency of every pairing with rpt_ready high from the later acceptance to the transfer.
+  // The direction's acceptance is not seen at the ports, so when the position may have come
+  // first, the bench's bound on the direction counts instead, and only while rpt_ready has
+  // stayed high since the descriptor was accepted, as the bound assumes.
+  function automatic void measure_held(logic [7:0] tag);
+    int key;
+    longint from;
+    longint latency;
+    key = int'(tag);
+    if (!params[PARAM_MEASURE][3] || !pos_accept_cycle.exists(key) || !direction_bound.exists(key))
+      return;
+    if (held_measured.exists(key) && held_measured[key] == pos_accept_cycle[key])
+      return;
+    held_measured[key] = pos_accept_cycle[key];
+    from = pos_accept_cycle[key];
+    if (from < direction_bound[key]) begin
+      if (ready_low_cycle >= dsc_tag_accept[key])
+        return;
+      from = direction_bound[key];
+    end
+    if (ready_low_cycle >= from || from > core_cycle)
+      return;
+    latency = core_cycle - from;
+    held_latency_count++;
+    if (latency > worst_held_latency)
+      worst_held_latency = int'(latency);
+    if (latency > latency_limit)
+      fail($sformatf("report for tag %0d left %0d cycles after its %s with rpt_ready high, limit %0d",
+                     tag, latency, (from == pos_accept_cycle[key]) ? "position" : "direction",
+                     latency_limit));
+  endfunction
+
   always @(posedge core_clk) begin
     if (start) begin
 
@@ -90,6 +127,7 @@ module report_monitor
           note($sformatf("report %s", describe(rpt_data)));
         check(rpt_data, core_cycle);
         measure(rpt_data[63:56]);
+        measure_held(rpt_data[63:56]);
       end
 
       // next cycle's rpt_ready
