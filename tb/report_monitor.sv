@@ -84,6 +84,7 @@ module report_monitor
     int key;
     longint from;
     longint latency;
+    string later;
     key = int'(tag);
     if (!params[PARAM_MEASURE][3] || !pos_accept_cycle.exists(key) || !direction_bound.exists(key))
       return;
@@ -91,10 +92,12 @@ module report_monitor
       return;
     held_measured[key] = pos_accept_cycle[key];
     from = pos_accept_cycle[key];
+    later = "position";
     if (from < direction_bound[key]) begin
       if (ready_low_cycle >= dsc_tag_accept[key])
         return;
       from = direction_bound[key];
+      later = "direction";
     end
     if (ready_low_cycle >= from || from > core_cycle)
       return;
@@ -104,8 +107,7 @@ module report_monitor
       worst_held_latency = int'(latency);
     if (latency > latency_limit)
       fail($sformatf("report for tag %0d left %0d cycles after its %s with rpt_ready high, limit %0d",
-                     tag, latency, (from == pos_accept_cycle[key]) ? "position" : "direction",
-                     latency_limit));
+                     tag, latency, later, latency_limit));
   endfunction
 
   always @(posedge core_clk) begin
