@@ -498,12 +498,16 @@ Running
 
 The runs are ``+test=workload``, ``phases``, ``garbled``, ``backpressure``,
 ``tables``, ``calibration``, ``ahb``, ``resets``, ``backtoback``,
-``strobe_ages`` and ``tight_latency``, each run from the project's root. The two revisions run the lists of the section Runs
-of the late changes instead. ``+verbose`` prints every transfer and reset. The
-simulator needs the SRAM model of the PDK with ``FUNCTIONAL`` defined. All
-nine runs take about 16 s together in the simulator of the sign-off flow and
-pass in the team's four-state simulator as well. Both simulators were run with
-a behavioral model of the clock-gate cell, because the PDK's model of it is
+``strobe_ages`` and ``tight_latency``, each run from the project's root. The
+two revisions run the lists of the section Runs of the late changes instead.
+``+verbose`` prints every transfer and reset. The simulator needs the SRAM
+model of the PDK with ``FUNCTIONAL`` defined. All eleven runs take about 18 s
+together in the simulator of the sign-off flow, strobe_ages 1.0 s and
+tight_latency 0.4 s of that, and they run in the team's four-state simulator
+as well, where the two new runs take about 1.5 s and 0.9 s. Apart from the
+two new runs, which fail against the RTL of this revision as described in
+the section Runs, every run passes in both. Both simulators were run with a
+behavioral model of the clock-gate cell, because the PDK's model of it is
 built on a primitive that the two-state simulator does not take.
 
 Mutants left
