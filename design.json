@@ -85,7 +85,9 @@
    "+test=calibration",
    "+test=ahb",
    "+test=resets",
-   "+test=backtoback"
+   "+test=backtoback",
+   "+test=strobe_ages",
+   "+test=tight_latency"
   ]
  },
  "spec": "doc/plan.rst",
