@@ -1626,18 +1626,11 @@ def run_tight_latency(avoid):
     for tag in range(1, 5):
         case.position(tag, scene.claimed(u, v), wait_reports=5)
 
-    # The model refuses a fifth queued update, where the block stalls the validator. Five
-    # updates queue here within one solve, so the model gets an entry for each slot.
-    depth = solver.QUEUE_DEPTH
-    solver.QUEUE_DEPTH = solver.NUM_SLOTS
-    try:
-        reports = case.finish(expect_count=10, measure=0b1000)
+    reports = case.finish(expect_count=10, measure=0b1000)
 
-        # offsets once the five queued updates have been applied
-        case.ahb(AHB_IDLE, count=200, wait_reports=10)
-        read_offsets(case, 10)
-    finally:
-        solver.QUEUE_DEPTH = depth
+    # offsets once the five queued updates have been applied
+    case.ahb(AHB_IDLE, count=200, wait_reports=10)
+    read_offsets(case, 10)
 
     # reply 6 gives the same report with the five updates applied before its solve
     reply = top.make_reply(case.sample, 6, start, c.bits, c.long, 0, case.block.regs.cfg("TAN_LIMIT"))

@@ -171,7 +171,7 @@ index 4c085cb..f018330 100644
  
  
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index b381dd0..e1b5646 100644
+index d645634..d638927 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,6 +1,7 @@
@@ -409,7 +409,7 @@ index b381dd0..e1b5646 100644
  
      reports = case.finish(expect_count=tag, measure=0b001)
      conflicts = case.event_conflicts(any_tag=True)
-@@ -1761,36 +1803,315 @@ def run_resets(avoid):
+@@ -1887,36 +1929,315 @@ def run_resets(avoid):
      return case, reports
  
  
@@ -745,7 +745,7 @@ index b381dd0..e1b5646 100644
  RUNS = {
      "workload": run_workload,
      "phases": run_phases,
-@@ -1803,8 +2124,10 @@ RUNS = {
+@@ -1931,8 +2252,10 @@ RUNS = {
      "resets": run_resets,
  }
  
@@ -757,7 +757,7 @@ index b381dd0..e1b5646 100644
      "eco1_window": run_eco1_window,
  }
  
-@@ -1832,6 +2155,11 @@ def build(name):
+@@ -1960,6 +2283,11 @@ def build(name):
  
  
  def main(argv):

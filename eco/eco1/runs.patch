@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 9ac5a0e..c9fe73e 100644
+index 8fefa3a..00e9838 100644
 --- a/design.json
 +++ b/design.json
-@@ -77,15 +77,16 @@
+@@ -77,17 +77,18 @@
    "seconds": 15,
    "timescale": "1ns/1ps",
    "plusargs": [
@@ -16,8 +16,10 @@ index 9ac5a0e..c9fe73e 100644
     "+test=calibration",
     "+test=ahb",
     "+test=resets",
--   "+test=backtoback"
-+   "+test=backtoback",
+    "+test=backtoback",
+    "+test=strobe_ages",
+-   "+test=tight_latency"
++   "+test=tight_latency",
 +   "+test=eco1_window"
    ]
   },

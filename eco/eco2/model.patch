@@ -90,10 +90,10 @@ index bedd247..287641a 100644
      try:
          regs.read(0x00E)
 diff --git a/model/aoa/solver.py b/model/aoa/solver.py
-index 962b927..d5ad4b2 100644
+index 3b52d34..2b9c307 100644
 --- a/model/aoa/solver.py
 +++ b/model/aoa/solver.py
-@@ -114,6 +114,11 @@ def baselines(positions):
+@@ -115,6 +115,11 @@ def baselines(positions):
              for a, c in PAIRS]
  
  
@@ -105,7 +105,7 @@ index 962b927..d5ad4b2 100644
  def pack_positions(positions):
      word = 0
      for e, (x, y) in enumerate(positions):
-@@ -228,6 +233,7 @@ class Config:
+@@ -229,6 +234,7 @@ class Config:
      ref_mask: int = 0
      cal_gain: int = 0
      elem_pos: int = 0
@@ -113,7 +113,7 @@ index 962b927..d5ad4b2 100644
  
  
  class Solver:
-@@ -259,7 +265,8 @@ class Solver:
+@@ -260,7 +266,8 @@ class Solver:
          return slot
  
      def weights(self, reply):
@@ -123,7 +123,7 @@ index 962b927..d5ad4b2 100644
                  for b in range(NUM_BASE)]
  
      def solve(self):
-@@ -497,6 +504,37 @@ def _self_test():
+@@ -498,6 +505,37 @@ def _self_test():
      caught = abs(result.u - 0.35 * 2048) > 3
      check("wrong expectation caught", caught)
  
@@ -237,7 +237,7 @@ index f018330..afd9778 100644
          failures.append("a reply with every pulse blocked keeps a refined arrival time")
      return failures
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index e1b5646..ce122ce 100644
+index d638927..ec25907 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -1,6 +1,7 @@
@@ -479,7 +479,7 @@ index e1b5646..ce122ce 100644
      order = [(kind, t) for kind, cycle, t in case.block.validator.accepted[before:]]
      planned = ([("pos", tag - 2)] + [("pos", t) for t in range(210, 214)] +
                 [("pos", tag - 1), ("dir", tag - 2), ("pos", tag), ("dir", tag - 1), ("dir", tag)])
-@@ -1572,10 +1642,12 @@ def reset_value(register):
+@@ -1698,10 +1768,12 @@ def reset_value(register):
      return register.reset if register.access != "WO" else 0
  
  
@@ -494,7 +494,7 @@ index e1b5646..ce122ce 100644
  
      # reset values, and zero at every unused word
      for register in regmap.REGISTERS:
-@@ -1592,8 +1664,21 @@ def run_ahb(avoid):
+@@ -1718,8 +1790,21 @@ def run_ahb(avoid):
      case.write("COMMIT", 1)
      case.read("COMMIT", 0)
  
@@ -516,7 +516,7 @@ index e1b5646..ce122ce 100644
          case.write(name, 0x3F)
          case.read(name, reset_value(regmap.BY_NAME[name]))
      for offset in UNMAPPED[:4]:
-@@ -1683,6 +1768,12 @@ def run_ahb(avoid):
+@@ -1809,6 +1894,12 @@ def run_ahb(avoid):
                   "CAL_UPDATE_COUNT"):
          case.read(name, case.block.read(regmap.BY_NAME[name].offset))
  
@@ -529,7 +529,7 @@ index e1b5646..ce122ce 100644
      # ERROR while the core is in reset, OKAY with reset values after it
      case.ahb(AHB_RESET, reset_domains=1, reset_length=16, count=1)
      case.ahb(AHB_IDLE, count=4)
-@@ -1693,6 +1784,18 @@ def run_ahb(avoid):
+@@ -1819,6 +1910,18 @@ def run_ahb(avoid):
      for name in ("ID", "TAN_LIMIT", "WINDOW", "IRQ_ENABLE", "REPORT_COUNT", "CAL_OFFSET0"):
          case.read(name, reset_value(regmap.BY_NAME[name]))
      case.read("ATTITUDE0", 16384)
@@ -548,7 +548,7 @@ index e1b5646..ce122ce 100644
      reports = case.finish(expect_count=5)
      return case, reports
  
-@@ -1822,11 +1925,13 @@ def screen_states(pulses, tan_limit, allow, carried=None):
+@@ -1948,11 +2051,13 @@ def screen_states(pulses, tan_limit, allow, carried=None):
      return states
  
  
@@ -564,7 +564,7 @@ index e1b5646..ce122ce 100644
      other.take(reply)
      d = other.solve()
      return (d.status, d.degraded, d.u, d.v, d.arrival)
-@@ -2112,6 +2217,430 @@ def window_as_planned(case, c, fruit, n_expected, late_half, allow):
+@@ -2238,6 +2343,430 @@ def window_as_planned(case, c, fruit, n_expected, late_half, allow):
      return True
  
  
@@ -995,7 +995,7 @@ index e1b5646..ce122ce 100644
  RUNS = {
      "workload": run_workload,
      "phases": run_phases,
-@@ -2129,6 +2658,11 @@ LATE_CHANGE_RUNS = {
+@@ -2257,6 +2786,11 @@ LATE_CHANGE_RUNS = {
      "eco1_workload": functools.partial(run_workload, revision=top.PULSE_WINDOW),
      "eco1_tables": functools.partial(run_tables, revision=top.PULSE_WINDOW),
      "eco1_window": run_eco1_window,

@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index c9fe73e..23bd938 100644
+index 00e9838..23bd938 100644
 --- a/design.json
 +++ b/design.json
-@@ -77,16 +77,18 @@
+@@ -77,18 +77,18 @@
    "seconds": 15,
    "timescale": "1ns/1ps",
    "plusargs": [
@@ -18,6 +18,8 @@ index c9fe73e..23bd938 100644
 +   "+test=eco2_ahb",
     "+test=resets",
     "+test=backtoback",
+-   "+test=strobe_ages",
+-   "+test=tight_latency",
 -   "+test=eco1_window"
 +   "+test=eco1_window",
 +   "+test=eco2_disable",

@@ -8,7 +8,8 @@ from dataclasses import dataclass, field
 NUM_ELEM = 6
 NUM_BASE = 15
 NUM_SLOTS = 8
-QUEUE_DEPTH = 4
+# one update queue entry for each slot, so that the queue is never full
+QUEUE_DEPTH = NUM_SLOTS
 
 SUM_W = 27
 HALF_ACC_W = 21
