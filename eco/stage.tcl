@@ -5,6 +5,13 @@ set ::env(RESULTS) $::env(ECO_RESULTS)
 set ::env(REPORTS) $::env(ECO_REPORTS)
 source flow/load.tcl
 source eco/lib.tcl
+
+# Hold ends under 0.06 ns are aimed at 0.09. Sign-off read a new register's
+# path from a port 0.036 ns worse than the flow's extraction at the fast
+# corner, routing took up to 0.02 ns from the repair's estimate, and the
+# base's ends all lie above 0.06.
+set eco_hold_margin 0.06
+set eco_hold_beyond 0.03
 file mkdir $results $reports
 
 proc step {name body} {
@@ -50,12 +57,16 @@ step route {
   eco::route_touched
 }
 
-# The repair sees the new nets through estimates. Where the routed wires
-# then miss hold, as a port that fans out to several new flops can, one more
-# round of repair and routing works on the extracted wires.
-step hold {
-  if {[eco::hold_missed]} {
-    eco::repair_touched
+# The first repair sees the new nets through estimates. Up to three more
+# rounds of repair and routing work on the extracted wires, on which a load,
+# a slew or a hold slack can come out worse, until a repair changes nothing.
+# A buffer that a round adds drives a net of estimates again, which the
+# next round sees routed.
+step routed {
+  for {set round 1} {$round <= 3} {incr round} {
+    set changed [eco::repair_touched]
+    eco::note "repair round $round on the routed wires changed $changed cells"
+    if {!$changed} break
     eco::route_touched
   }
 }
