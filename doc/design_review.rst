@@ -309,3 +309,66 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        ``fill_density``; on the old fill it gave the deck's two windows and
        global figures), ``make fill-timing``, and the decks runs
        (runs/decks.rst)
+
+Faults found after release 1.1
+------------------------------
+
+Three functional faults and one constraint were found in the frozen design
+after release 1.1, each with a failing case at the ports. They were mended
+in the RTL and the constraints, and the base was laid out anew with both
+late changes built on it again (runs/relayout.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A descriptor whose ``dsc_valid`` rises in the cycle after a strobe
+       is placed one sample early: a clean long reply from sample 33,
+       presented right after a strobe, reported arrival 514 for 528
+       (run ``strobe_ages`` on the RTL before the fix). The same holds for
+       one held at the port while the queue is full, for one that follows
+       an accepted descriptor with ``dsc_valid`` high, and for an overrun's
+       arrival.
+     - high
+     - The queue leaves the strobe of a descriptor's first valid cycle out
+       of the port count, since it belongs to the sample that ``dsc_age``
+       already counts (specification, section Time base and descriptor
+       age).
+     - run ``strobe_ages`` (base and first revision)
+   * - F2
+     - Five tight validations within one solve fill the solver's
+       four-entry update queue, and ``upd_ready`` stalls the validator
+       until the solve ends: a report left 121 cycles after its position
+       with ``rpt_ready`` high (run ``tight_latency`` on the RTL before the
+       fix), against the 40 that the requirements allow.
+     - high
+     - The update queue has an entry for each of the eight slots, so it is
+       never full and ``upd_ready`` is high whenever the core is out of
+       reset (specification, sections Slots and calibration updates, and
+       Latency).
+     - run ``tight_latency`` (base and first revision), which holds every
+       pairing with ``rpt_ready`` high to 40 cycles; the validator's
+       latency assertion
+   * - F3
+     - In both revisions a pulse window over every pulse (``0xBF80``) at
+       N_MIN 0 weights all 15 empty baselines, whose zero sums give a
+       solved direction that can be validated and move the offsets.
+     - medium
+     - A baseline with no accepted pulse has weight 0 at any N_MIN
+       (specification, section Weights).
+     - run ``eco1_window`` (both revisions); the solver model's self-test
+   * - F4
+     - The SRAM's read-data pins were held to the design's 300 fF, while
+       the macro's clock-to-output table ends at 64 fF, so a load between
+       the two would pass and be timed by extrapolation.
+     - medium
+     - The constraints hold each A_DOUT pin to 64 fF; sign-off's
+       electrical check reads that limit in all three revisions.
+     - sign-off's ``electrical`` check; the largest load of each revision
+       in runs/relayout.rst

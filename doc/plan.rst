@@ -402,17 +402,22 @@ median of their connections, in rounds until a chain of new gates lies
 straight, with fill taken out where they land and every other cell locked.
 A new flop hangs on the nearest leaf of its reference register's clock that
 has a free slot under the fanout limit of 8, and joins the nearest scan
-chain of its clock. Repair then touches only late or slow new paths, the
-touched nets are routed again with their old wires removed, and the fill
-stage of the base refills the rows. The stage fails on more than 300 cells
+chain of its clock. Repair then touches only late or slow new paths, and
+the touched nets are routed again with their old wires removed. Up to three
+more rounds of repair and routing follow on the extracted wires, until a
+repair changes nothing, because a new net's load, slew or hold can come out
+worse routed than estimated. Hold ends under 0.06 ns are aimed at 0.09 ns:
+sign-off reads the paths from the window inputs 0.036 ns worse than the
+flow's extraction, and the gap keeps a later change's repair away from an
+earlier change's ends. The fill stage of the base then refills the rows. The stage fails on more than 300 cells
 added, resized or moved, on a moved cell of the base, on an open pin, on a
 router or antenna fault and on negative slack.
 
 For the pulse window the screening engines needed no new logic: their
 filter was in the base, with its input tied high. The change adds the
-window registers of the queue entries (60 flops), the window test on the
-head entry and the allow bit of the pulse tokens (12 flops), and feeds the
-engines' allow registers. The element disable adds its register (6 flops)
+window registers of the queue entries (60 flops) behind a buffer on each
+used window input, the window test on the head entry and the allow bit of
+the pulse tokens (12 flops), and feeds the engines' allow registers. The element disable adds its register (6 flops)
 with its write decode, a baseline enable per baseline in front of the
 weight registers of all eight solver slots, a term of the degraded bit and
 the read-back, as gates in front of the existing register inputs.
