@@ -332,7 +332,9 @@ build/$(1)/results/like.v: LOGS = build/$(1)/logs/like
 # The chain of proofs from the changed RTL to the routed netlist: the changed
 # RTL against the second synthesis, that against the reference netlist (the
 # previous netlist with the edits), and the reference against the routed
-# netlist. Each is a whole proof, and the three run side by side under -j.
+# netlist. Each is a whole proof, and the three run side by side under -j;
+# without -j the link from the second synthesis to the reference runs last,
+# since it can stay undecided (signoff/pending).
 equiv-$(1)-like: build/$(1)/results/like.v
 	$$(EQUIVALENCE) build/$(1)/equiv/like build/$(1)/results/like.v build/$(1)/results/like_stages unstitched \
 	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')
@@ -340,7 +342,7 @@ equiv-$(1)-reference: build/$(1)/results/like.v build/$(1)/results/synth.v
 	$$(EQUIVALENCE_GATES) build/$(1)/equiv/reference build/$(1)/results/like.v build/$(1)/results/synth.v
 equiv-$(1)-final: build/$(1)/results/final.v build/$(1)/results/synth.v
 	$$(EQUIVALENCE_GATES) build/$(1)/equiv/final build/$(1)/results/synth.v build/$(1)/results/final.v
-equiv-$(1): equiv-$(1)-like equiv-$(1)-reference equiv-$(1)-final
+equiv-$(1): equiv-$(1)-like equiv-$(1)-final equiv-$(1)-reference
 
 # macros, supply wires, outline and pins against the previous revision
 check-frozen-$(1): build/$(1)/results/final.odb

@@ -249,9 +249,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        with the extra rules, which sign-off splits into six parts on more
        than two cores.
      - ``make decks-base``, ``decks-eco1``, ``decks-eco2`` in ``make
-       signoff`` (runs/decks.rst): the base's run on the present fill
-       passed every rule of the main and extra decks (72df6e3); open for
-       the two revisions, whose runs have no verdict (README)
+       signoff`` (runs/decks.rst): the base's run on the fill of release
+       1.1's layout passed every rule of the main and extra decks
+       (72df6e3); open on the layouts built from the mended RTL (README)
    * - T2
      - Metal density was never checked, and the GDS had no fill: Activ,
        Metal1 to Metal5 and TopMetal1 were under the kit's minimum.
@@ -261,9 +261,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        rules. TopMetal2 stays the chip's, a listed miss.
      - the decks runs above: the base's density passed but TM2.c (listed),
        the revisions' are open; and each release run's ``drc`` and ``lvs``
-       on the filled GDS: the base's and the first revision's on the
-       present fill passed (runs/release-72df6e3.rst), the second
-       revision's is open
+       on the filled GDS, which passed for all three revisions on the
+       layouts built from the mended RTL (runs/relayout.rst); the decks'
+       density is open on those layouts
    * - T3
      - The block's timing was signed off without the fill's capacitance.
      - high

@@ -165,9 +165,9 @@ The block's supplies are ``VDD`` and ``VSS``. Its pins are the TopMetal1
 straps, 4 um wide every 100.8 um, running north to south over the whole core.
 TopMetal2 is left free for the chip. The block was signed off with the
 chip's TopMetal2 straps taken as 10 um wide every 100 um and the feed at
-every crossing with the block's straps, which gave a static drop of 0.24%
-on VDD and 0.25% on VSS on the base (sign-off record run of commit
-``3e8484f``). A chip grid with wider spacing will raise the
+every crossing with the block's straps, which gave a static drop of 0.13%
+on VDD and 0.21% on VSS in all three revisions (their release runs on the
+layouts built from the mended RTL). A chip grid with wider spacing will raise the
 block's drop, and the two drops add: the chip must keep its own share
 of the 3% limit.
 
@@ -179,11 +179,12 @@ and TopMetal1, on the kit's filler datatype in the top cell (specification,
 section Fill). Sign-off's density deck found every density rule on those
 layers met over the block's own area, globally and in every window, on the
 base's first fill (commit 34e6c32), which had up to 0.1 points more on
-each layer than the fill of ad5e980. On the second revision's present
-fill, Metal4 falls under its minimum in two 800 um windows in the middle of
-the die (README, finding T6, open); the README's status gives the decks
-runs of record on the present fill. The block's timing with fill was
-checked with this fill and no other (README, section Status).
+each layer than the fill of ad5e980. The fill of the layouts built from
+the mended RTL has not been through the density deck yet; the fill's own
+density measurement passes on all three revisions, with no 800 um window
+under the minimum, and the README's status gives the decks runs. The
+block's timing with fill has not been checked on these layouts (README,
+section Status).
 
 The chip's own fill must therefore:
 
@@ -209,13 +210,13 @@ Clocks and resets
 -----------------
 
 ``core_clk`` enters at the south centre. Its mean insertion delay inside
-the block is 2.62 ns at the slow corner and 1.24 ns at the fast one, and
-the macro clocks run 0.88 ns (slow) and 0.40 ns (fast) ahead of the
-register leaves by design. ``fabric_clk`` has 0.42 ns (slow) and 0.18 ns
+the block is 2.53 ns at the slow corner and 1.17 ns at the fast one, and
+the macro clocks run 1.08 ns (slow) and 0.45 ns (fast) ahead of the
+register leaves by design. ``fabric_clk`` has 0.64 ns (slow) and 0.30 ns
 (fast) of insertion delay. These are the clock report's figures for the
-base of commit ``3e8484f``; the two revisions add sinks to existing leaves
-only, and their mean insertion delay is the same to 1 ps (section
-Revisions).
+routed base laid out from the mended RTL; the two revisions add sinks to
+existing leaves only, and their mean insertion delay is the same to 1 ps
+(section Revisions).
 Port budgets are counted from the mean clock arrival at the registers, so the
 chip should balance its own clock to that mean.
 
@@ -229,7 +230,7 @@ Test
 
 In shift mode ``test_mode`` and ``scan_en`` are high and both clocks run at
 up to 20 MHz. There are 16 chains: chain 0 holds the 88 ``fabric_clk`` flops,
-and chains 1 to 15 hold the ``core_clk`` flops, 1,589 or 1,590 each. The
+and chains 1 to 15 hold the base's ``core_clk`` flops, 1,599 each. The
 order of each chain is in the routed netlist. The clock gates are open while
 ``scan_en`` is high. ``test_mode`` bypasses the core reset synchronizer, so
 the tester holds the core reset.
@@ -252,8 +253,9 @@ valid (interface document, section First revision: pulse window). Bit 14
 is unused. The 16 inputs now reach the queue's window registers, so their
 abstract pins carry gate areas like the other descriptor inputs. The
 revision adds 72 registers (the queue's windows and the token allow bit)
-and no register to the map. Setup and hold at sign-off are those of the
-base (+0.177 ns and +0.021 ns).
+and no register to the map. Its setup at sign-off is the base's
+(+0.408 ns), and its hold at the fast corner +0.027 ns against the base's
++0.069 ns, on the paths from the window inputs.
 
 Second revision: element disable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,30 +269,31 @@ registers. The ports are unchanged.
 Clock and supply figures
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock report of each revision's own checks and the IR drop of its
-sign-off run give these figures, from the release runs of commits
-``8c899c0`` and ``af42eea`` (``make -k -j3 signoff SIGNOFF_FLAGS=--release``
-on a clean checkout), which gave the same figures. The revisions hang their
-new flops on existing leaves, so the tree, its insertion delay and the grid
-are those of the base.
+The clock report of each revision's own checks gives these figures for the
+routed databases built from the mended RTL, each read from its final
+database; the IR drop and power come from each revision's sign-off run
+(README, section Status). The revisions hang their new flops on existing
+leaves, so the tree, its insertion delay and the grid are those of the base.
 
 ======================================  ==========  ==========  ==========
 Figure                                  Base        First rev.  Second rev.
 ======================================  ==========  ==========  ==========
-``core_clk`` register sinks             23,841      23,913      23,919
-mean insertion, slow / fast (ns)        2.622 /     2.623 /     2.623 /
-                                        1.236       1.236       1.236
-arrival spread, registers, slow (ns)    0.160       0.181       0.181
-macro lead, slow / fast (ns)            0.881 /     0.882 /     0.882 /
-                                        0.401       0.401       0.401
-``fabric_clk`` mean, slow / fast (ns)   0.417 /     0.417 /     0.417 /
-                                        0.182       0.182       0.182
-static drop VDD / VSS                   0.24% /     0.24% /     0.24% /
-                                        0.25%       0.25%       0.25%
-power, workload, typical (mW)           117.3       117.1       117.2
+``core_clk`` register sinks             23,985      24,057      24,063
+mean insertion, slow / fast (ns)        2.527 /     2.527 /     2.527 /
+                                        1.170       1.170       1.170
+arrival spread, registers, slow (ns)    0.164       0.305       0.305
+macro lead, slow / fast (ns)            1.076 /     1.077 /     1.077 /
+                                        0.453       0.453       0.453
+``fabric_clk`` mean, slow / fast (ns)   0.639 /     0.639 /     0.639 /
+                                        0.298       0.298       0.298
+static drop VDD / VSS                   0.13% /     0.13% /     0.13% /
+                                        0.21%       0.21%       0.21%
+power, workload, typical (mW)           117.7       117.5       117.6
 ======================================  ==========  ==========  ==========
 
-The spread of register arrivals rose by 21 ps with the first revision's 72 new
-flops on 27 existing leaves. Setup and hold at sign-off stayed within 5 ps
-of the base.
-
+The spread of register arrivals rose by 141 ps with the first revision's
+72 new flops on 34 existing leaves, which brought the largest leaf fanout
+from 6 to the limit of 8 (latest register arrival 2.736 ns against 2.595
+at slow). Setup at
+sign-off stayed within 24 ps of the base, and hold at the fast corner fell
+to +0.027 ns on the paths from the window inputs.

@@ -36,6 +36,9 @@ release-8c899c0                 GDS             +0.172    0          +0.021    0
 release-af42eea                 GDS             +0.172    0          +0.021    0         0       4.48 mm2, 59%
 release-34e6c32 (base, fill)    GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
 release-72df6e3 (base, eco1)    GDS             +0.177    0          +0.021    0         0       4.47 mm2, 59%
+relayout (base)                 GDS             +0.408    0          +0.069    1         0       4.50 mm2, 60%
+relayout (eco1)                 GDS             +0.408    0          +0.027    \         0       4.51 mm2, 60%
+relayout (eco2)                 GDS             +0.384    0          +0.027    \         0       4.51 mm2, 60%
 ==============================  ==============  ========  =========  ========  ========  ======  ========================
 
 ``signoff.csv`` holds the main figures of the last record run of each
@@ -68,3 +71,4 @@ working tree just before it, and their databases are not kept.
 .. include:: release-5734b47.rst
 .. include:: release-72df6e3.rst
 .. include:: decks.rst
+.. include:: relayout.rst

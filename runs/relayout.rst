@@ -1,0 +1,174 @@
+relayout
+--------
+
+Three functional faults and one constraint were mended after release 1.1
+(review table, section Faults found after release 1.1), so the base was
+laid out anew from the mended RTL and constraints, and both late changes
+were built on it again from their patches. The flow, its settings and the
+outline are those of release 1.1; only the late-change stage changed.
+
+Faults and their runs
+~~~~~~~~~~~~~~~~~~~~~
+
+Each fault has a test that failed on the RTL of release 1.1 and passes on
+the mended RTL. The runs were made in both simulators on a copy of the
+checkout with the RTL of bc01ef7 and again with the mends::
+
+  before  ERROR [strobe_ages] report mismatch: case strobe_ages entry 0 tag 1 field arrival expected 528 got 514
+  before  ERROR [strobe_ages] report mismatch: case strobe_ages entry 7 tag 8 field arrival expected 528 got 512
+  before  ERROR [tight_latency] report for tag 4 left 121 cycles after its position with rpt_ready high, limit 40
+  after   [tight_latency] latency with rpt_ready held high: 4 pairings, worst 35 cycles
+  after   BENCH PASS (strobe_ages, tight_latency)
+
+In the Verilator bench the base went from 13 of 15 items to 15 of 15. For
+the weight rule, the first revision's case generator refuses the old rule
+on the window run's new reply (``eco1_window: tag 12 with every pulse
+blocked gives (0, 0, -1069, -1227, 18944)``, a solved direction), and the
+solver model's self-test fails on it (``FAIL no pulse, no weight``).
+
+The mends cost 803 cells at synthesis (124,396 to 125,199), most of them
+the four new entries of the solver's update queue (35 bits each) and their
+selection.
+
+Base
+~~~~
+
+The base ran from synthesis to GDS in about four minutes. Global routing's
+first route ended with 1 track over on 1 gcell edge, with free tracks, and
+the overflow check passed. Sign-off's timing (``--only slack,electrical``)
+is better than release 1.1's, because the new placement happened to
+shorten the worst paths:
+
+=============================  ===========  ===========
+Figure                         Release 1.1  Relayout
+=============================  ===========  ===========
+cells at synthesis             124,396      125,199
+sign-off setup, slow (ns)      +0.177       +0.408
+sign-off hold, fast (ns)       +0.021       +0.069
+largest A_DOUT load, slow      \            39.71 fF
+=============================  ===========  ===========
+
+The largest A_DOUT load is sign-off's, from the worst pin of its
+capacitance check (``g_ring[3].u_ring.g_macro[1].u_sram.u_macro/A_DOUT[60]``
+39.71 fF against 64 at the slow corner). Every A_DOUT pin meets the
+macro's own limit, so no pin needed a change in the layout.
+
+Late changes
+~~~~~~~~~~~~
+
+Both late changes were built on the new base from their patches, which
+applied to the mended sources after a rebase of their context (the RTL
+edits are unchanged). The first builds failed in three ways, each where the
+flow's estimates or extraction read better than sign-off:
+
+* The first revision missed hold by 0.041 ns at the fast corner in the
+  stage's own check. The repair had padded only the worst load of each
+  ``dsc_reserved`` input, and the other loads met hold on the estimates and
+  missed on the routed wires.
+* With a second round of repair on the routed wires, the stage passed, and
+  sign-off's slack check read -0.027 ns on the same paths
+  (``dsc_reserved[10]`` to ``u_pulse_sequencer.u_queue.g_entry[2].window[10]``)
+  and failed ``port_buffers``, since a window input drove the entries'
+  registers directly.
+* The second revision failed sign-off's capacitance check at a repair
+  buffer that the first repair had sized on estimates (``wire82652/X``
+  328.6 fF against 300).
+
+Three changes to the stage mended these:
+
+* The first revision's edits put an sg13g2_buf_4 on each used window
+  input, as the base's repair stage does for every switching input.
+* After the first routing, up to three rounds of repair and routing run on
+  the extracted wires, until a repair changes nothing.
+* Hold ends under 0.06 ns are aimed at 0.09 ns, for the 0.036 ns by which
+  sign-off read the window paths worse than the flow (0.040 ns in the flow
+  gave +0.004 ns in sign-off). With a plain margin of 0.05 ns, on which the
+  first revision's ends then sat, the second revision's hold repair found
+  one end at 0.0499 ns, added nothing, and moved the change's new cells to
+  make room, which took setup to -6.5 ns and 416 repair cells. The gap
+  between the margin and the aim keeps a later change off an earlier
+  one's ends.
+
+================================  ==========  ==========  ==========
+Figure                            Base        First rev.  Second rev.
+================================  ==========  ==========  ==========
+cells added by the edits          \           201         74
+cells added by repair             \           62          100
+added, resized or moved           \           263 of 300  174 of 300
+clock slots used                  \           72 on 34    6 on 4
+                                              leaves      leaves
+flow setup, slow (ns)             +0.525      +0.525      +0.525
+flow hold, fast (ns)              +0.062      +0.062      +0.062
+sign-off setup, slow (ns)         +0.408      +0.408      +0.384
+sign-off hold, fast (ns)          +0.069      +0.027      +0.027
+largest A_DOUT load, slow         39.71 fF    39.71 fF    39.71 fF
+router DRC, antenna               0, 0        0, 0        0, 0
+================================  ==========  ==========  ==========
+
+The first revision's 201 edit cells are the 186 of its cones and the
+gates that feed them, and 15 buffers on the window inputs. Its repair
+added 44 hold cells (31 of them delay cells), 14 fanout and load buffers
+and 4 wire repeaters. Repair on the routed wires took three rounds there,
+each adding one sg13g2_buf_16 repeater on the same pulse-token allow net,
+whose last drives 292.8 fF at the slow corner (the worst pin of
+sign-off's capacitance check on that revision, against 300). The second revision's
+repair added 100 buffers on the element-disable bits and the weight nets,
+and its rounds on the routed wires changed nothing.
+
+The first revision's A_DOUT nets are the base's: a comparison of the two
+DEF files found the same 1,152 nets with the same routes, and so for the
+second revision. All three fills pass the own filler and density checks
+(lowest Metal4 window 28.51%, 28.36% and 28.36%).
+
+Sign-off
+~~~~~~~~
+
+Sign-off's record runs renewed ``runs/signoff.csv`` first, with only the
+checks that give its figures (bench, size, placement, routing, power,
+slack, constrained and exceptions, and for the revisions frozen and goals
+for the disturbance): 21 minutes for the base at ``-j 8``, and about 45 for
+each revision at ``-j 4`` side by side. Every check that ran passed. The
+release runs then compared their figures with that record:
+
+=================  ===============  ==========  ============================
+Revision           Run              Time        Verdict
+=================  ===============  ==========  ============================
+base               release          45 min      SIGNOFF PASS, 31 checks
+first revision     release          51 min      SIGNOFF PASS, 32 checks
+second revision    release          49 min      SIGNOFF PASS, 32 checks
+=================  ===============  ==========  ============================
+
+A first release run of the base, started beside the two revisions' record
+runs, the second revision's fill and the first revision's views, was
+killed by the kernel for memory after 20 minutes (its main process held
+8.3 GB, and about 1 GB was left), with no verdict; its timing and power
+children were ended by hand. A CI run beside the first revision's release
+run lost four checks the same way: the kernel ended the equivalence checker
+in ``equiv_eco1``, ``equiv_eco2`` and the chain's self-test (exit by signal
+9, reported as undecided), and four fill workers in ``fill_eco2``, which
+then waited for ever and was stopped. The other 30 checks passed. Run again
+on the same build, ``equiv_eco2`` and the chain's self-test passed, and so
+did ``fill_eco2``, whose filled GDS equals byte for byte the one that the
+second revision's release run signed off. The first revision's proof of
+its second synthesis against its reference netlist did not decide: after
+1,800 s at 4 threads the checker left 18 compare points of the screening
+products open::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted 18 compare points are not
+  decided: g_screen[0].u_engine.c_x_re[20]$_DFF_P_@1, ...
+
+The same proof took 82 s on release 1.1's build. The second synthesis of
+the first revision now follows the base's record of operator builds in 295
+of 305 operators, against 297 then (FLOW-063), and the product cones came
+out further from the base's; the second revision's, also at 295, proved in
+110 s at 6 threads on this build. Without the window-input buffers in the
+reference netlist the proof was still searching after 600 s, when it was
+stopped, so the buffers alone do not explain it. A run of the same proof at
+8 threads with a budget of 3,000 s, and a run of the changed RTL straight
+against the reference netlist with the base's synthesis stages as hints
+(3,600 s), were still searching after 1,440 s and 1,560 s when this record
+was written. The chain's other two links passed (the changed RTL against
+its second synthesis in CI, the reference against the routed netlist
+alone), and so did sign-off's ``equiv`` and ``rtl`` checks in the first
+revision's release run. The link is listed in ``signoff/pending`` and runs
+last in ``make equiv-eco1``.
