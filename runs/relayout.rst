@@ -163,11 +163,11 @@ of 305 operators, against 297 then (FLOW-063), and the product cones came
 out further from the base's; the second revision's, also at 295, proved in
 110 s at 6 threads on this build. Without the window-input buffers in the
 reference netlist the proof was still searching after 600 s, when it was
-stopped, so the buffers alone do not explain it. A run of the same proof at
-8 threads with a budget of 3,000 s, and a run of the changed RTL straight
-against the reference netlist with the base's synthesis stages as hints
-(3,600 s), were still searching after 1,440 s and 1,560 s when this record
-was written. The chain's other two links passed (the changed RTL against
+stopped, so the buffers alone do not explain it. The same proof at 8
+threads with a budget of 3,000 s ended undecided on the same 18 points, and
+a proof of the changed RTL straight against the reference netlist, with the
+base's synthesis stages as hints, was still searching after 3,000 s when it
+was stopped. The chain's other two links passed (the changed RTL against
 its second synthesis in CI, the reference against the routed netlist
 alone), and so did sign-off's ``equiv`` and ``rtl`` checks in the first
 revision's release run. The link is listed in ``signoff/pending`` and runs
