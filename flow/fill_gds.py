@@ -31,7 +31,7 @@ sections 5.6, 5.18 and 5.23) and are stated in the integration notes.
 """
 
 import argparse
-import multiprocessing
+import concurrent.futures
 import os
 import sys
 import tempfile
@@ -273,8 +273,13 @@ def main():
 
     folder = tempfile.mkdtemp(prefix="fill.", dir=os.path.dirname(os.path.abspath(args.out or args.boxes)))
     jobs = [(args.gds_in, os.path.join(folder, f"{layer[0]}.gds"), args.keepout, layer) for layer in LAYERS]
-    with multiprocessing.Pool(args.workers) as pool:
-        figures = pool.map(fill_layer, jobs, chunksize=1)
+    # A worker that dies (the kernel's memory killer, a crash) breaks the
+    # pool, and the stage then stops with an error instead of waiting for it.
+    try:
+        with concurrent.futures.ProcessPoolExecutor(args.workers) as pool:
+            figures = list(pool.map(fill_layer, jobs))
+    except concurrent.futures.process.BrokenProcessPool as error:
+        sys.exit(f"fill_gds: a fill worker ended without a result ({error}); no fill written")
 
     for _, path, _, (name, number, *_) in jobs:
         part = db.Layout()
