@@ -251,7 +251,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
      - ``make decks-base``, ``decks-eco1``, ``decks-eco2`` in ``make
        signoff`` (runs/decks.rst): the base's run on the fill of release
        1.1's layout passed every rule of the main and extra decks
-       (72df6e3); open on the layouts built from the mended RTL (README)
+       (72df6e3), and on the base's layout built from the mended RTL every
+       rule but TM2.c (runs/relayout.rst); open on the revisions' layouts
+       built from the mended RTL (README)
    * - T2
      - Metal density was never checked, and the GDS had no fill: Activ,
        Metal1 to Metal5 and TopMetal1 were under the kit's minimum.
@@ -262,8 +264,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
      - the decks runs above: the base's density passed but TM2.c (listed),
        the revisions' are open; and each release run's ``drc`` and ``lvs``
        on the filled GDS, which passed for all three revisions on the
-       layouts built from the mended RTL (runs/relayout.rst); the decks'
-       density is open on those layouts
+       layouts built from the mended RTL (runs/relayout.rst); on those
+       layouts the decks' density passed on the base but TM2.c and is open
+       on the revisions
    * - T3
      - The block's timing was signed off without the fill's capacitance.
      - high
@@ -271,7 +274,8 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        grounded net; the fill keeps further from the wires of critical
        paths.
      - ``make fill-timing`` (``scripts/fill_slack.py``, in ``make
-       signoff``; self-test ``fill_slack``)
+       signoff``; self-test ``fill_slack``): passed on all three layouts
+       built from the mended RTL (runs/relayout.rst)
    * - T4
      - The GDS and SPEF files held their write date, so the manifest's
        hashes identified one run's files only.

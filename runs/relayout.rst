@@ -120,6 +120,44 @@ DEF files found the same 1,152 nets with the same routes, and so for the
 second revision. All three fills pass the own filler and density checks
 (lowest Metal4 window 28.51%, 28.36% and 28.36%).
 
+Decks and timing with fill
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release runs, ``make fill`` ran again on all three layouts with
+the fill stage that stops when a worker dies (8dbb43a), and each filled GDS
+and its fill rectangles came out the same byte for byte as those that the
+release runs signed off (SHA-256 of the filled GDS: base ``1b79606e``,
+first revision ``5f553d50``, second ``8a9558e7``).
+
+``make fill-timing``, sign-off's slack check on each layout with its fill
+drawn as a grounded net (4 cores, 10 to 12 minutes each), passed on all
+three (``fill_slack: every setup and hold slack with fill is at least
+zero``), in ns, against the release runs' own figures:
+
+==================  ================  ================  ================
+Revision            func setup, slow  func hold, fast   shift setup, slow
+==================  ================  ================  ================
+base                +0.170 (+0.408)   +0.070 (+0.069)   +0.826 (+1.002)
+first revision      +0.170 (+0.408)   +0.034 (+0.027)   +0.826 (+1.000)
+second revision     +0.213 (+0.384)   +0.034 (+0.027)   +0.827 (+0.998)
+==================  ================  ================  ================
+
+The fill costs up to 0.238 ns of setup at the slow corner, and moves hold
+at the fast corner by less than 0.01 ns.
+
+``make decks-base`` (sign-off's ``drc`` with the kit's extra rules and its
+density rules, 862 rules, ``-j 8``) took 7,298 s, against about 4 hours 11
+minutes on release 1.1's layout, and passed every rule but TM2.c, which
+``signoff/pending`` lists::
+
+  OPEN  drc          3 of 4 items passed, 7298 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+          at (1692.48, 1134.00) in aoa [open: TopMetal2 below its 25% global minimum: ...]
+
+The machine's memory in use, with this run and two equivalence runs beside
+it, peaked at 35 GB in the run's first 70 minutes and was about 13 GB from
+90 minutes on.
+
 Sign-off
 ~~~~~~~~
 
@@ -158,17 +196,46 @@ products open::
   decided: g_screen[0].u_engine.c_x_re[20]$_DFF_P_@1, ...
 
 The same proof took 82 s on release 1.1's build. The second synthesis of
-the first revision now follows the base's record of operator builds in 295
-of 305 operators, against 297 then (FLOW-063), and the product cones came
-out further from the base's; the second revision's, also at 295, proved in
-110 s at 6 threads on this build. Without the window-input buffers in the
-reference netlist the proof was still searching after 600 s, when it was
-stopped, so the buffers alone do not explain it. The same proof at 8
-threads with a budget of 3,000 s ended undecided on the same 18 points, and
-a proof of the changed RTL straight against the reference netlist, with the
-base's synthesis stages as hints, was still searching after 3,000 s when it
-was stopped. The chain's other two links passed (the changed RTL against
-its second synthesis in CI, the reference against the routed netlist
-alone), and so did sign-off's ``equiv`` and ``rtl`` checks in the first
-revision's release run. The link is listed in ``signoff/pending`` and runs
-last in ``make equiv-eco1``.
+the first revision follows the base's record of operator builds in 295 of
+305 operators (FLOW-063), against 297 then; the second revision's, also at
+295, proved in 110 s at 6 threads on this build. Without the window-input
+buffers in the reference netlist the proof was still searching after 600 s,
+when it was stopped, so the buffers alone do not explain it. The same
+proof at 8 threads with a budget of 3,000 s ended undecided on the same 18
+points, and a proof of the changed RTL straight against the reference
+netlist, with the base's synthesis stages as hints, was still searching
+after 3,000 s when it was stopped. The chain's other two links passed (the
+changed RTL against its second synthesis in CI, the reference against the
+routed netlist alone), and so did sign-off's ``equiv`` and ``rtl`` checks
+in the first revision's release run. The link is listed in
+``signoff/pending`` and runs last in ``make equiv-eco1``.
+
+Later runs on the middle link, each on the same build, and none decided
+it:
+
+* Of the ten operators that the second synthesis does not follow, eight
+  have the figures of eight lines of the base's record under other keys,
+  and two are new. A copy of the base's record with those eight lines
+  under the second synthesis' keys took the count to 303 of 305, and the
+  netlist came out the same byte for byte: the record's lines do not
+  decide how the product cones differ.
+* Both synthesis stage folders as hints of the middle link (2,400 s at 4
+  threads): the checker did not take the ladder (``guide names middle
+  netlists, each once``), and the same 18 points stayed open. The changed
+  RTL against the reference netlist with both folders as hints (3,000 s):
+  8,181 points open.
+* The second synthesis' flat word-level design (synthesis ``-words``,
+  which left the netlist the same byte for byte) as the golden side, under
+  the checker's ``coarse_cells: words``, 1,800 s at 4 threads each:
+  against the reference netlist 7,390 points open, and against the second
+  synthesis itself 701 points of the solver's multipliers open.
+* Both netlists cut at every flop, clock gate and macro (98,275 ports,
+  equal by name on both sides) and compared with ABC in Yosys, as the
+  equiv-chain record did on an earlier build: the whole miter had no answer
+  after 42 minutes, and engine 3's 21 bits of ``c_x_im`` alone were
+  undecided after 15 minutes of ABC's combinational check. ABC's arithmetic
+  checker again claimed a difference there (``Output 8 trivially differs
+  (different phase)``) that simulation of the two cut cones did not show:
+  327,680 random input words and all 65,536 combinations of 16 corner
+  values (-512 to 511) of the four operands gave equal outputs. That
+  simulation is no proof, and no open tool stands in for the link.
