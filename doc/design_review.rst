@@ -251,9 +251,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
      - ``make decks-base``, ``decks-eco1``, ``decks-eco2`` in ``make
        signoff`` (runs/decks.rst): the base's run on the fill of release
        1.1's layout passed every rule of the main and extra decks
-       (72df6e3), and on the base's layout built from the mended RTL every
-       rule but TM2.c (runs/relayout.rst); open on the revisions' layouts
-       built from the mended RTL (README)
+       (72df6e3), and on the layouts of the base and the first revision
+       built from the mended RTL every rule but TM2.c (runs/relayout.rst);
+       open on the second revision's (README)
    * - T2
      - Metal density was never checked, and the GDS had no fill: Activ,
        Metal1 to Metal5 and TopMetal1 were under the kit's minimum.
@@ -265,8 +265,8 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        the revisions' are open; and each release run's ``drc`` and ``lvs``
        on the filled GDS, which passed for all three revisions on the
        layouts built from the mended RTL (runs/relayout.rst); on those
-       layouts the decks' density passed on the base but TM2.c and is open
-       on the revisions
+       layouts the decks' density passed on the base and the first revision
+       but TM2.c and is open on the second revision
    * - T3
      - The block's timing was signed off without the fill's capacitance.
      - high
