@@ -251,9 +251,8 @@ first run of the whole rule deck on a filled GDS then found a fifth case
      - ``make decks-base``, ``decks-eco1``, ``decks-eco2`` in ``make
        signoff`` (runs/decks.rst): the base's run on the fill of release
        1.1's layout passed every rule of the main and extra decks
-       (72df6e3), and on the layouts of the base and the first revision
-       built from the mended RTL every rule but TM2.c (runs/relayout.rst);
-       open on the second revision's (README)
+       (72df6e3), and on all three layouts built from the mended RTL every
+       rule but TM2.c (runs/relayout.rst)
    * - T2
      - Metal density was never checked, and the GDS had no fill: Activ,
        Metal1 to Metal5 and TopMetal1 were under the kit's minimum.
@@ -265,8 +264,7 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        the revisions' are open; and each release run's ``drc`` and ``lvs``
        on the filled GDS, which passed for all three revisions on the
        layouts built from the mended RTL (runs/relayout.rst); on those
-       layouts the decks' density passed on the base and the first revision
-       but TM2.c and is open on the second revision
+       layouts the decks' density passed on all three but TM2.c
    * - T3
      - The block's timing was signed off without the fill's capacitance.
      - high
@@ -294,7 +292,8 @@ first run of the whole rule deck on a filled GDS then found a fifth case
      - ``scripts/fill_rules.py`` in ``make fill`` and CI, self-test
        ``fill_rules``; the decks runs of record (runs/decks.rst): the
        metal and filler group found no marker on the base and the second
-       revision; the first revision's is open
+       revision, and on all three layouts built from the mended RTL
+       (runs/relayout.rst)
    * - T6
      - With the fill of ad5e980, the second revision's Metal4 falls under
        the kit's 25% minimum in two 800 um windows in the middle of the die
@@ -308,7 +307,9 @@ first run of the whole rule deck on a filled GDS then found a fifth case
        none (specification, section Fill). Lowest Metal4 window now
        26.39%, 26.67% and 26.67%; timing with fill passes on all three
        (runs/fill.rst). The kit's density deck gave no window marker on
-       the base and the second revision; the first revision's is open.
+       the base and the second revision, and none on the three layouts
+       built from the mended RTL (lowest Metal4 window 28.51%, 28.36% and
+       28.36% by the own measurement; runs/relayout.rst).
      - ``scripts/fill_density.py`` in ``make fill`` (self-test
        ``fill_density``; on the old fill it gave the deck's two windows and
        global figures), ``make fill-timing``, and the decks runs

@@ -180,9 +180,8 @@ section Fill). Sign-off's density deck found every density rule on those
 layers met over the block's own area, globally and in every window, on the
 base's first fill (commit 34e6c32), which had up to 0.1 points more on
 each layer than the fill of ad5e980. On the layouts built from the
-mended RTL, the density deck found every such rule met on the fill of the
-base and of the first revision, and has not yet passed on the second
-revision's; the fill's own density measurement
+mended RTL, the density deck found every such rule met on the fill of all
+three revisions; the fill's own density measurement
 passes on all three revisions, with no 800 um window under the minimum,
 and the README's status gives the decks runs. With its fill drawn as
 grounded wires, each revision meets setup and hold at every corner, with

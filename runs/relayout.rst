@@ -147,9 +147,10 @@ at the fast corner by less than 0.01 ns.
 
 ``make decks-base`` (sign-off's ``drc`` with the kit's extra rules and its
 density rules, 862 rules, ``-j 8``) took 7,298 s, against about 4 hours 11
-minutes on release 1.1's layout, and ``make decks-eco1`` 6,441 s. Both
-passed every rule but TM2.c, which ``signoff/pending`` lists (the base's
-words; the first revision's differ only in the time)::
+minutes on release 1.1's layout, ``make decks-eco1`` 6,441 s and ``make
+decks-eco2`` 6,804 s. All three passed every rule but TM2.c, which
+``signoff/pending`` lists (the base's words; the revisions' differ only in
+the time)::
 
   OPEN  drc          3 of 4 items passed, 7298 s
           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
