@@ -18,7 +18,7 @@ COMMON := flow/load.tcl flow/settings.tcl
 
 .PHONY: all synth floorplan grid place route gds placed-def early equiv equiv-routed \
         check-floorplan picture placement-picture power-sources signoff signoff-base signoff-eco1 signoff-eco2 checks-base clean FORCE \
-        xcheck scan-shift clock-report selftest ci views
+        xcheck solver-time scan-shift clock-report selftest ci views
 all: gds
 
 # Each stage runs again only when the content of its inputs changes: the
@@ -351,6 +351,7 @@ check-frozen-$(1): build/$(1)/results/final.odb
 # own checks on the revision's layout
 checks-$(1): build/$(1)/results/final.gds build/$(1)/results/synth.v
 	XCHECK_WORK=build/$(1)/checks/xcheck scripts/xcheck.sh build/$(1)/src
+	SOLVER_TIME_WORK=build/$(1)/checks/solver_time scripts/solver_time.sh build/$(1)/src
 	scripts/check_routed.sh build/$(1)/reports
 	RESULTS=build/$(1)/results SCAN_WORK=build/$(1)/checks/scan_shift scripts/scan_shift.sh build/$(1)/results/final.v
 	CHECK_DB=build/$(1)/results/final.odb CHECK_START_DB=$(RESULTS)/scan_swap.odb CLOCK_REGION_LIMIT=8 $$(CHECK) scripts/clock_report.tcl
@@ -452,6 +453,7 @@ fill-timing-eco2: build/eco2/results/fill_timing.def
 
 checks-base: $(RESULTS)/final.gds
 	scripts/xcheck.sh
+	scripts/solver_time.sh
 	scripts/scan_shift.sh $(RESULTS)/final.v
 	$(CHECK) scripts/clock_report.tcl
 	$(LAYOUT) scripts/check_floorplan.tcl
@@ -461,6 +463,9 @@ checks-base: $(RESULTS)/final.gds
 # own checks
 xcheck:
 	scripts/xcheck.sh
+
+solver-time:
+	scripts/solver_time.sh
 
 scan-shift: $(RESULTS)/final.v
 	scripts/scan_shift.sh $(RESULTS)/final.v

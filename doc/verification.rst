@@ -575,6 +575,10 @@ Check                   What it holds                                   Bad inpu
 ======================  ==============================================  =============================================
 ``xcheck.sh``           no ready or valid output unknown after the      report queue whose valid bits keep their value
                         resets, four-state RTL simulation               through reset
+``solver_time.sh``      the solver's time from ``rep_taken`` to         a solver that waits one more cycle between two
+                        ``dir_valid`` with one to five owed updates     updates
+                        equal to the specification's figures (bench
+                        with a probe)
 ``scan_shift.sh``       a pattern shifted through all 16 chains of the  chain 5 cut in the middle
                         routed netlist
 ``clock_report.tcl``    starting utilization, outline, skew, insertion  the placed database, which has no clock tree

@@ -60,6 +60,7 @@ function_lane() {
   check cases_eco2 revision_cases_current eco2
   check signoff_function verdict signoff run signoff/aoa.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
   check xcheck scripts/xcheck.sh
+  check solver_time scripts/solver_time.sh
   check bench_eco1 verdict signoff run signoff/aoa_eco1.toml -j 4 --only design,bench --out build/ci/bench_eco1
   check bench_eco2 verdict signoff run signoff/aoa_eco2.toml -j 4 --only design,bench --out build/ci/bench_eco2
 }
@@ -115,7 +116,7 @@ wait
 
 # summary in a fixed order
 names="model_front model_pairs model_screening model_solver model_validator model_regmap model_top
-  model_queue cases_current cases_eco1 cases_eco2 signoff_function xcheck bench_eco1 bench_eco2
+  model_queue cases_current cases_eco1 cases_eco2 signoff_function xcheck solver_time bench_eco1 bench_eco2
   flow routed gr_overflow early floorplan scan_shift clock_report selftest equiv_routed
   eco1 frozen_eco1 equiv_eco1 eco2 frozen_eco2 equiv_eco2 selftest_chain fill_base fill_eco1 fill_eco2"
 passed=0

@@ -62,6 +62,28 @@ else
   failed=$((failed + 1))
 fi
 
+# The solver's time with owed updates, on a copy of the RTL whose solver
+# waits one more cycle between two calibration updates.
+mkdir -p "$work/solver_copy"
+cp -r rtl design.json "$work/solver_copy/"
+python3 - "$work/solver_copy/rtl/solver.sv" <<'EOF'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+old = "  assign upd_start = !upd_active && !issue_active && queue_count"
+if text.count(old) != 1:
+    sys.exit(f"the start of an update is not found in {path}")
+text = text.replace(old, "  logic pop_q;\n  always_ff @(posedge clk) pop_q <= pop;\n"
+                    "  assign upd_start = !upd_active && !issue_active && !pop_q && queue_count")
+open(path, "w").write(text)
+EOF
+if [ $? -eq 0 ]; then
+  expect solver_time "^owed3 .* specification: 251" env SOLVER_TIME_WORK="$work/solver_time" scripts/solver_time.sh "$work/solver_copy"
+else
+  echo "FAIL solver_time: the bad RTL could not be made"
+  failed=$((failed + 1))
+fi
+
 # Scan shift on a copy of the netlist in which chain 5 is cut in the middle.
 netlist=$(tests/scan/netlist.sh "$RESULTS" "$work/netlist")
 if [ -n "$netlist" ] && python3 tests/scan/chains.py "$netlist" --cut 5 --output "$work/cut.v" > "$work/cut.log" 2>&1; then
