@@ -280,7 +280,7 @@ Cycles           Step
 T+1              weights into the slot, arrival sums start, first
                  normalization
 T+2 to T+137     phases, two at a time; Etot, Ltot and f by T+36
-T+1 on           owed updates, 19 cycles each
+T+1 on           owed updates, one every 20 cycles
 T+2 to T+77      coarse and fine Gram passes (2 cycles a baseline), G', s
 T+78 to T+145    coarse right-hand side, waiting for the last phase, R'
 T+146 to T+171   det, Nu, Nv, coarse divisions, rest of the fine
@@ -290,11 +290,20 @@ T+210 to T+237   fine R', det, Nu, Nv, fine divisions
 T+238            direction loaded, ``dir_valid`` high from T+239
 ===============  ==========================================================
 
-The Gram passes and up to three owed updates fit within the phase time, so a
-reply with at most one queued update takes 239 cycles from ``rep_taken`` to
-``dir_valid``, against 265 (60 C + 25) for a short reply. This is the worst
-case measured over every unit run. Three owed updates make it 244 and four
-make it up to 270. An overrun reply takes 3 cycles.
+Owed updates run one every 20 cycles (19 cycles each and one cycle between
+two), and the Gram passes start in the cycle after the last of them ends.
+The Gram passes and up to two owed updates fit within the phase time, so a
+reply that owes at most two updates takes 239 cycles from ``rep_taken`` to
+``dir_valid``, against 265 (60 C + 25) for a short reply. From three on the
+updates set the time: ``dir_valid`` rises 192 cycles after the cycle in which
+the last owed update ends. A reply that owes n updates, none of them started
+at its take, thus takes 191 + 20 n cycles: 251 for three, 271 for four, 291
+for five, 311 for six and 331 for seven. An owed update that is already
+running at the take counts with the cycles it has left. No reply owes more
+than seven: a queued update keeps its slot busy, and a take needs a free one
+of the eight slots. ``scripts/solver_time.sh`` measures the time for one to
+five owed updates; six and seven follow from the same sequence and have not
+been run. An overrun reply takes 3 cycles.
 
 Each multiplier pass reads the phase, the offset and the element pair of a
 baseline a cycle before it issues that baseline, into registers, and the sum
