@@ -5,6 +5,8 @@ include tools/tools.mk
 KIT ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 THREADS ?= 8
+# threads of the enumeration of undecided cones in a late change's chain
+CONE_THREADS ?= $(THREADS)
 OUT := build/aoa
 RESULTS := $(OUT)/results
 REPORTS := $(OUT)/reports
@@ -334,12 +336,19 @@ build/$(1)/results/like.v: LOGS = build/$(1)/logs/like
 # previous netlist with the edits), and the reference against the routed
 # netlist. Each is a whole proof, and the three run side by side under -j;
 # without -j the link from the second synthesis to the reference runs last,
-# since it can stay undecided (signoff/pending).
+# since it takes longest. In that link the checker can leave compare points
+# undecided (screening products built in two ways); when it found no
+# difference and leaves only such points open, scripts/cone_enum.py proves
+# their registers' input cones equal on every value of their leaves, and the
+# link passes only if it proves them all.
 equiv-$(1)-like: build/$(1)/results/like.v
 	$$(EQUIVALENCE) build/$(1)/equiv/like build/$(1)/results/like.v build/$(1)/results/like_stages unstitched \
 	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')
 equiv-$(1)-reference: build/$(1)/results/like.v build/$(1)/results/synth.v
-	$$(EQUIVALENCE_GATES) build/$(1)/equiv/reference build/$(1)/results/like.v build/$(1)/results/synth.v
+	$$(EQUIVALENCE_GATES) build/$(1)/equiv/reference build/$(1)/results/like.v build/$(1)/results/synth.v || \
+	  { $$(EQUIVALENCE_OPEN) build/$(1)/equiv/reference build/$(1)/equiv/reference_open.txt && \
+	    scripts/cone_enum.py build/$(1)/equiv/cones build/$(1)/results/like.v build/$(1)/results/synth.v \
+	      build/$(1)/equiv/reference_open.txt --threads $$(CONE_THREADS); }
 equiv-$(1)-final: build/$(1)/results/final.v build/$(1)/results/synth.v
 	$$(EQUIVALENCE_GATES) build/$(1)/equiv/final build/$(1)/results/synth.v build/$(1)/results/final.v
 equiv-$(1): equiv-$(1)-like equiv-$(1)-final equiv-$(1)-reference

@@ -177,6 +177,22 @@ if [ "$part" != base ]; then
 # the second synthesis against the reference must fail on both. The two run
 # side by side, since each ends only when the checker's search has used its
 # share.
+# The enumeration of cones that the checker leaves open, on a copy of the
+# first revision's reference netlist in which the gate that drives bit 20 of
+# engine 0's c_x_re is given the cell of its dual.
+first=build/eco1/results
+if [ -f "$first/like.v" ] && [ -f "$first/synth.v" ] &&
+   python3 tests/equiv/bad_reference.py "$first/synth.v" "$work/bad_cone.v" \
+     --swap-driver 'g_screen[0].u_engine.c_x_re[20]$_DFF_P_' > "$work/bad_cone.txt" 2>&1; then
+  echo 'g_screen[0].u_engine.c_x_re[20]$_DFF_P_' > "$work/cone_points.txt"
+  expect cone_enum 'c_x_re\[20\]\$_DFF_P_ differs' \
+    scripts/cone_enum.py "$work/cone_enum" "$first/like.v" "$work/bad_cone.v" "$work/cone_points.txt" --threads 4
+else
+  cat "$work/bad_cone.txt" 2>/dev/null
+  echo "FAIL cone_enum: no netlists of the first revision to change"
+  failed=$((failed + 1))
+fi
+
 revision=build/eco2/results
 if [ -f "$revision/like.v" ] && [ -f "$revision/synth.v" ] &&
    python3 tests/equiv/bad_reference.py "$revision/synth.v" "$work/bad_product.v" \
