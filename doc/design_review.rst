@@ -200,7 +200,10 @@ out of it, none in the design itself.
        base's did. The changed RTL, that synthesis, the reference netlist
        and the routed netlist are then linked by three whole proofs.
      - ``make equiv-eco1``, ``make equiv-eco2`` in CI and ``make signoff``;
-       self-test ``chain`` (runs/equiv-chain.rst)
+       self-test ``chain`` (runs/equiv-chain.rst); the points that the
+       checker leaves open in the first revision's middle link by
+       ``scripts/cone_enum.py``, self-test ``cone_enum``
+       (runs/relayout.rst)
    * - H2
      - A chip team has to run the whole flow, about an hour, before it can
        read any revision's abstract, timing models or constraints.

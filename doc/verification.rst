@@ -562,10 +562,16 @@ The fresh synthesis of the changed RTL, from which the edits copy their
 cones, builds the screening engines' products anew, and the checker left
 its comparison with the reference netlist undecided on 86 product points.
 The second synthesis gives the products the base's structure, so link 2 is
-decided in one to two minutes (runs/equiv-chain.rst). Sign-off's ``equiv``
-check compares the routed netlist with the reference netlist again, and its
-``rtl`` check, which rests some compare points on random cycles, is not a
-link of the chain.
+decided in one to two minutes (runs/equiv-chain.rst). On the layouts built
+from the mended RTL the checker still leaves 18 product points of the first
+revision's link 2 undecided. Where it found no difference and leaves only
+such points open, ``scripts/cone_enum.py`` cuts their registers' input cones
+at every register, clock gate and macro in both netlists, pairs the leaves
+by name, and simulates each group of cones that share leaves on every value
+of its leaves (at most 44), 256 values a vector; link 2 passes only if every
+point is equal. Sign-off's ``equiv`` check compares the routed netlist with
+the reference netlist again, and its ``rtl`` check, which rests some compare
+points on random cycles, is not a link of the chain.
 
 The checks that sign-off does not make are scripts in ``scripts/``, each
 run by CI and each seen to fail on a bad input by ``scripts/selftest.sh``:
@@ -595,6 +601,10 @@ equivalence (routed)    the routed netlist equal to the synthesized     the inpu
 equivalence chain       a revision's second synthesis equal to its      the second revision's reference netlist with
 (second revision)       reference netlist                               bit 12 of engine 1's ``c_x_re`` inverted, and
                                                                         with the AND of ``eco2_weight_3`` made an OR
+``cone_enum.py``        the input cones of the registers that the       the first revision's reference netlist with the
+                        checker leaves undecided equal on every value   gate that drives bit 20 of engine 0's
+                        of their leaves                                 ``c_x_re`` given its dual's cell (o21ai to
+                                                                        a21oi)
 ======================  ==============================================  =============================================
 
 Limits

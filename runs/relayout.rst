@@ -241,3 +241,40 @@ it:
   327,680 random input words and all 65,536 combinations of 16 corner
   values (-512 to 511) of the four operands gave equal outputs. That
   simulation is no proof, and no open tool stands in for the link.
+
+The middle link proved by enumeration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 18 open points are small: each register's input cone reads 32 to 40
+register outputs (the ten-bit operands ``b_p_re``, ``b_p_im``, ``b_s_re``
+and ``b_s_im`` of its engine), the counts that the checker's diagnosis
+gives, and the same leaves by name on both sides. Every value of 40 leaves
+can be simulated. ``scripts/cone_enum.py`` has Yosys write the cones of both
+netlists, cut at every register, clock gate and macro, as one and-inverter
+graph with shared leaves, groups the points whose cones share leaves, and
+runs a C program written for each group over all 2^n leaf values, 256 at
+a time. ``make THREADS=4 CONE_THREADS=12 equiv-eco1`` at commit 07f0a17,
+on the same build, passed in 47 minutes: the first and last links passed,
+the checker left the same 18 points of the middle link undecided after its
+1,800 s, and the enumeration proved them::
+
+  equiv_open: 18 undecided points written to build/eco1/equiv/reference_open.txt
+  group 0 (1 points, 40 leaves): equal on all 2^40 leaf values, 2888 gates, 145 s: g_screen[0].u_engine.c_x_re[20]$_DFF_P_
+  group 1 (1 points, 40 leaves): equal on all 2^40 leaf values, 2909 gates, 192 s: g_screen[1].u_engine.c_x_re[20]$_DFF_P_
+  group 2 (1 points, 40 leaves): equal on all 2^40 leaf values, 3010 gates, 163 s: g_screen[2].u_engine.c_x_re[20]$_DFF_P_
+  group 3 (15 points, 40 leaves): equal on all 2^40 leaf values, 5896 gates, 333 s: g_screen[3].u_engine.c_x_re[20]$_DFF_P_, ...
+  CONES PROVED: 18 points in 4 groups, 964 s
+
+An earlier run of the script, whose loop order took the leaves in order
+of how many gates use them, gave the same result in 798 s at 14 threads.
+The self-test gives the gate that drives ``c_x_re[20]`` of engine 0 in a
+copy of the reference netlist the cell of its dual (``sg13g2_o21ai_1`` to
+``sg13g2_a21oi_1``); the enumeration fails there within its first chunk::
+
+  group 0 (1 points, 40 leaves): g_screen[0].u_engine.c_x_re[20]$_DFF_P_ differs: golden 1, revised 0,
+    with the leaves at 1: in_g_screen[0].u_engine.b_p_re[9]$_DFF_P_.Q, in_g_screen[0].u_engine.b_s_re[1]$_DFF_P_.Q
+
+That is -512 times 2, whose sum with the zero product has its sign bit set,
+as the golden side gives. The checker's report does not show the pairing
+of registers under which it decided the other points; the enumeration
+pairs the leaves by name, as synthesis keeps them.
