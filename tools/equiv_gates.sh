@@ -30,7 +30,9 @@ for side in golden candidate; do
 done
 printf '' > "$work/in/boxes"
 
+# BUDGET_SECONDS gives the wall-clock budget of the run (1,800 s without it).
 sed -e "s|@LIBERTY@|'$cells', '$macro'|" -e "s|@THREADS@|${THREADS:-8}|" \
+  -e "s|@BUDGET@|${BUDGET_SECONDS:-1800}|" \
   "$root/tools/equiv_gates.yaml" > "$work/job.yaml"
 # SEARCH_SECONDS bounds the search for a pairing of the registers. A netlist
 # that differs ends there as undecided, so the self-test's bad input keeps
