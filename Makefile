@@ -5,8 +5,12 @@ include tools/tools.mk
 KIT ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PYTHON_EXE ?= python3
 THREADS ?= 8
-# threads of the enumeration of undecided cones in a late change's chain
+# threads of the enumeration of undecided cones in a late change's chain,
+# and the seconds that the checker has for the link from the second
+# synthesis to the reference netlist (the first revision's leaves the same
+# points open with 600 s as with 1,800)
 CONE_THREADS ?= $(THREADS)
+REFERENCE_BUDGET ?= 600
 OUT := build/aoa
 RESULTS := $(OUT)/results
 REPORTS := $(OUT)/reports
@@ -345,7 +349,8 @@ equiv-$(1)-like: build/$(1)/results/like.v
 	$$(EQUIVALENCE) build/$(1)/equiv/like build/$(1)/results/like.v build/$(1)/results/like_stages unstitched \
 	  $$$$(python3 -c 'import json; print(" ".join(json.load(open("build/$(1)/design.json"))["files"]))')
 equiv-$(1)-reference: build/$(1)/results/like.v build/$(1)/results/synth.v
-	$$(EQUIVALENCE_GATES) build/$(1)/equiv/reference build/$(1)/results/like.v build/$(1)/results/synth.v || \
+	BUDGET_SECONDS=$$(REFERENCE_BUDGET) $$(EQUIVALENCE_GATES) build/$(1)/equiv/reference build/$(1)/results/like.v \
+	  build/$(1)/results/synth.v || \
 	  { $$(EQUIVALENCE_OPEN) build/$(1)/equiv/reference build/$(1)/equiv/reference_open.txt && \
 	    scripts/cone_enum.py build/$(1)/equiv/cones build/$(1)/results/like.v build/$(1)/results/synth.v \
 	      build/$(1)/equiv/reference_open.txt --threads $$(CONE_THREADS); }

@@ -85,14 +85,14 @@ base_lane() {
 # second revision, beside a release run; each revision's fill now starts
 # beside the next step. The first revision's chain ends with the
 # enumeration of the cones that the checker leaves open, which starts after
-# the checker's 30 minutes, when the first revision's fill and the second
-# revision are done, so it takes 12 threads.
+# the checker's 10 minutes, beside the first revision's fill, so it takes
+# 10 threads.
 eco_lane() {
   check fill_base make THREADS=4 FILL_WORKERS=4 build/aoa/results/filled.gds &
   check eco1 make THREADS=8 eco1 build/eco1/results/like.v
   check frozen_eco1 make THREADS=8 check-frozen-eco1
   wait
-  check equiv_eco1 make THREADS=4 CONE_THREADS=12 equiv-eco1 &
+  check equiv_eco1 make THREADS=4 CONE_THREADS=10 equiv-eco1 &
   check fill_eco1 make THREADS=4 FILL_WORKERS=4 build/eco1/results/filled.gds &
   check eco2 make THREADS=8 eco2 build/eco2/results/like.v
   check frozen_eco2 make THREADS=8 check-frozen-eco2
