@@ -275,6 +275,11 @@ copy of the reference netlist the cell of its dual (``sg13g2_o21ai_1`` to
     with the leaves at 1: in_g_screen[0].u_engine.b_p_re[9]$_DFF_P_.Q, in_g_screen[0].u_engine.b_s_re[1]$_DFF_P_.Q
 
 That is -512 times 2, whose sum with the zero product has its sign bit set,
-as the golden side gives. The checker's report does not show the pairing
+as the golden side gives.
+
+The checker's budget on that link was then cut from 1,800 s to 600 s: a run
+of the middle link alone with 600 s at 4 threads, on the same build, left
+the same 18 points open, and the list that ``tools/equiv_open.py`` wrote
+from it equals the one of the 1,800-s run line for line. The checker's report does not show the pairing
 of registers under which it decided the other points; the enumeration
 pairs the leaves by name, as synthesis keeps them.
